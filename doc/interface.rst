@@ -127,7 +127,9 @@ CLEAR and a counter event in one cycle              the clear wins and the event
 APB read of a snapshot or quality word while it    returns the old or the new word; which is
 is written                                          free
 ``core_rst_n`` asserted during an access to the     the access ends with ``PSLVERR`` and no
-core                                                effect is promised
+core                                                effect is promised, unless the core had
+                                                    already served it, in which case it ends
+                                                    normally with the served data
 access starting while the core is in reset          ends with ``PSLVERR``, no effect
 access starting in the first three ``pclk`` cycles  ends with ``PSLVERR`` or is served; which
 after ``core_rst_n`` rises                          is free

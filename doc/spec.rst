@@ -143,13 +143,15 @@ The largest rotation gain of the constant pairs is
 :math:`\sqrt{237^2 + 98^2}/256 = 1.0018`, which gives the branch metric bound
 :math:`B = 1457`.
 
-Path metric width. From any state every state is reached in D = 2 steps,
-because :math:`4u_1 + 5u_2` takes all 16 values modulo 16. So the spread of
-the path metrics is at most :math:`2D B = 5828`, and two candidates of one
-compare differ by at most :math:`5828 + 2B = 8742`. A compare by modulo
-subtraction is exact when this is below :math:`2^{W-1}`, which gives
-:math:`W = 15` (:math:`2^{14} = 16384`). Metrics start at 0 and wrap modulo
-:math:`2^{15}`.
+Path metric width. While the indices alternate, every state is reached from
+any state in D = 2 steps, because :math:`4u_1 + 5u_2` takes all 16 values
+modulo 16. Across a block boundary where the index phase changes, two
+successive symbols have the same index and :math:`4u_1 + 4u_2` reaches only
+four states, so D = 3 there. With D = 3 the spread of the path metrics is at
+most :math:`2DB = 8742`, and two candidates of one compare differ by at most
+:math:`8742 + 2B = 11656`. A compare by modulo subtraction is exact when this
+is below :math:`2^{W-1}`, which gives :math:`W = 15` (:math:`2^{14} =
+16384`). Metrics start at 0 and wrap modulo :math:`2^{15}`.
 
 Sample input
 ------------
@@ -314,9 +316,8 @@ cycle                       event
 ==========================  ==============================================
 
 Sample 0 of a symbol takes the same path two or more cycles earlier. The word
-of symbol :math:`n` is *counted* at the end of cycle :math:`t_n + 13`: from
-cycle :math:`t_n + 14` the release logic sees it, together with its best
-state.
+of symbol :math:`n` is *counted* in cycle :math:`t_n + 14`, the first cycle in
+which the release logic sees it, together with its best state.
 
 Survivor ring
 -------------
@@ -339,7 +340,9 @@ The traceback reads one word per cycle, from the newest to the oldest, so it
 never reads one macro in two successive cycles. A write that meets a read of
 its macro waits one cycle in a holding register; it is never delayed further,
 and the traceback is never stalled by a write. The index phase of each block
-in the ring is kept (six bits) for the traceback.
+is kept for the traceback in eight bits indexed by the block number modulo 8,
+because the words from :math:`K` to :math:`K + 1527` can span seven blocks
+when :math:`K` is not at a block boundary.
 
 Release
 ~~~~~~~
@@ -353,7 +356,7 @@ halves free):
 1. Normal release: if :math:`W - R \ge 512`, the chunk is the 256 symbols
    from :math:`R`.
 2. Deadline release: otherwise, if :math:`W > R` and the word of :math:`R`
-   was counted 2,058 or more cycles ago (so that
+   was counted in cycle :math:`t - 2058` or earlier (so that
    :math:`t \ge t_R + 2072`), the chunk holds :math:`q` symbols from
    :math:`R`, with :math:`n = W - R`:
 
@@ -373,7 +376,9 @@ counted, its count cycle is queued if :math:`w - R` is a multiple of 32, with
 :math:`R` taken after any release decided in the same cycle. A release removes
 :math:`\lceil q/32 \rceil` entries. The queue has 48 entries, enough for the
 whole ring. An age beyond 4,096 cycles, possible only while the output is
-stalled, reads modulo 4,096.
+stalled, reads modulo 4,096, so after such a stall a deadline release can come
+up to about 2,000 cycles late. The latency bound does not hold across such a
+stall in any case.
 
 The decision, registered at the end of cycle :math:`t_\mathrm{rel}`, fixes
 :math:`W_0 = W`, the start state (the best state of word :math:`W_0 - 1`),
@@ -450,9 +455,12 @@ normal release is decided by :math:`t_R + 2072`, and every release then has
 :math:`n \le 512` and a latency of at most :math:`2072 + 512 + 3 + 1 = 2588`
 cycles. 12 cycles remain for stages added during closure; any such stage must
 be entered in this table first. A traceback slower than one word per cycle
-breaks the bound. The bound holds while ``dec_ready`` takes each byte within a
-few cycles on average; a sink that takes one byte every 16 cycles (exactly
-39.06 Mbit/s) still meets it, because the halves alternate.
+breaks the bound. The bound is stated with ``dec_ready`` high. A sink that
+takes one byte every 16 cycles (exactly 39.06 Mbit/s) still meets it while the
+source runs at full rate, because the halves alternate and every release is a
+normal one. A source that slows down while such a sink is attached can make a
+deadline release wait for a free half, and the latency can then pass 2,600
+cycles (2,604 in one worked case).
 
 Snapshots and quality records
 -----------------------------
@@ -517,7 +525,11 @@ Neither reset reaches the other domain asynchronously, because an
 asynchronous clear would change live enables near the other clock's edge. The
 request and acknowledge toggles cross through three flops, one more than the
 reset flags, so that a toggle caused by a reset is never seen before that
-reset's flag.
+reset's flag. The held data that cross with the toggles (the APB capture
+registers and the core's read-data register) have no reset, so that a reset
+of their own domain cannot change them while the other clock samples them.
+A snapshot or quality word being written when ``core_rst_n`` falls may be
+left corrupted.
 
 Minimum lengths:
 

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the statement of work and the plan. Each finding below has its
+failing case, its severity, the fix that went into the specification, and the
+test or run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``); the model checks are in model/check_model.py.
+
+Plan review
+-----------
+
+=====  ========  ===============================================  ===============================================  ==============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ==============================================
+DR1    high      The reference waveform lacked the data-free      The sample input rotates each sample back by     Model check: zero symbol errors on the
+                 tilt of :math:`-3\pi k/16` a symbol. A noise-    a 5-bit tilt accumulator (adds 12 or 15 a        noise-free output of the floating-point
+                 free 3RC signal through the 16-state detector    symbol, steps of 2π/32); the tilt inside a       modulator, a high error rate with the de-tilt
+                 then gave a symbol error rate of 0.85.           symbol is part of the coefficient sets.          switched off, and the error rate at a stated
+                                                                                                                   Eb/N0; bench runs compare bit for bit.
+DR2    medium    With 32 lanes the lane registers loaded once a   Lane stages load in both issue cycles, a hold    Bench runs at 32 lanes; one synthesis and a
+                 step, so the branches from states 8 to 15 never  register keeps issue A for the compare, and the  unit comparison at 64 lanes, bit-exact with 32.
+                 reached the compare. With k = 5 one destination  specification gives the load schedule for both
+                 takes three candidates from one issue.           lane counts.
+DR3    high      The macro's ``csb0``, ``web0`` and               Every column, column 0 included, has at least    The floorplan check in CI (pin sides, gaps),
+                 ``addr0[7:1]`` pins sit on its west edge up to   60 µm free on its west side, and the clock       and global routing with no overflow.
+                 171 µm from the corner. Column 0 flush with the  trunk runs in the strip west of column 0.
+                 core edge left them unreachable.
+DR4    high      Toggled request and acknowledge fell out of      Each reset also clears the other side's          Bench runs ``core_reset``, ``apb_reset`` and
+                 step after a reset of one domain alone: a        handshake state through a synchronized flag,     ``resets_min``.
+                 pending write completed without effect, a later  and the minimum reset lengths cover the other
+                 reset replayed an access, and ``presetn`` alone  clock.
+                 made the core serve a phantom access.
+DR5    high      The reset synchronizers are in the scan chains;  The synchronizer wrapper passes the reset port   The scan shift simulation through every chain
+                 in ``shift`` a 0 shifted through the second      straight through while ``test_mode`` is 1, and   on the final netlist.
+                 flop cleared the whole domain.                   both resets are held inactive in ``shift``.
+DR6    medium    ``smp_ready`` fell only when the writer met an   ``smp_ready`` falls once the ring holds 1,528    Bench run ``ringfull``: ``dec_ready`` low for
+                 unread region, 11 cycles too late; three         words that a release still needs, which covers   over 3,072 cycles, then every decision in
+                 decision words overwrote the oldest region.      the symbols in the pipeline.                     order and no sample lost.
+DR7    medium    A sample-phase write at the wrong cycle paired   A change drops one sample, so symbols stay at    Bench run ``align``: changes at every cycle
+                 one sample twice and gave symbols two cycles     least four cycles apart; index-phase changes     position of a symbol, and an index change at a
+                 apart, breaking the four-cycle recursion.        take effect at a block boundary.                 block boundary.
+DR8    medium    The latency of a block's first symbol is         A release deadline bounds the age of the         The workload run's ``latency_cycles`` figure,
+                 :math:`529 + 511T` cycles at :math:`T` cycles a  oldest stored symbol; see the second review for  the model's latency check at slow rates, and
+                 symbol, so a source 1.4% slow gave 2,601 cycles  what a deadline release takes.                   bench run ``slow``.
+                 and a stopped source left symbols undelivered.
+DR9    high      One matched-filter bank in the west sent all     Four correlators, each beside the lanes that     Global routing with no overflow, with the
+                 1,536 bits of the correlation word across a      read its quarter; only the de-tilted sample is   congestion map in the run record.
+                 725 µm cut, 72 to 86% of the tracks there.       broadcast.
+DR10   medium    The bank select and next-state logic inside the  Each survivor macro has its own read register    Placed and routed timing on these paths at the
+                 half-cycle read left about 0.14 ns of 5.55 ns.   beside its data pins; selects and the next       slow corner, and the workload latency figure.
+                                                                  state run in the following full cycle.
+=====  ========  ===============================================  ===============================================  ==============================================
+
+Second review
+-------------
+
+A second reading of the plan found five cases. Each is settled in the
+specification and has a test.
+
+=====  ========  ===============================================  ===============================================  ==============================================
+case   severity  failing case                                     outcome                                          covered by
+=====  ========  ===============================================  ===============================================  ==============================================
+R1     high      A deadline release after an input gap made the   Fixed. The two macros of a pair take the even    Bench run ``gap`` (full rate with one
+                 traceback read a region while the writer still  and odd words, so the traceback never reads one  100-cycle gap in block 0), bit-exact, with the
+                 wrote it, on one single-port macro.              macro twice in a row, and a colliding write      latency bound.
+                                                                  waits one cycle. The traceback never stalls.
+R2     medium    A deadline could release a block that was not    Fixed. The release pointer moves by the chunk    Bench run ``slow`` (one symbol in 10 cycles,
+                 complete, with no rule for its remaining         size, the next release starts there, and a       with stops), bit-exact, and the model's
+                 symbols or for a partial last byte.              partial byte carries its count on the new        latency check.
+                                                                  ``dec_count`` port.
+R3     medium    A deadline release decided the newest symbols    Fixed. A deadline release takes about the        The model's error-rate check at slow rates, and
+                 of a block with almost no merge depth.           oldest quarter of the stored symbols, in         bench run ``slow``.
+                                                                  groups of 32, and leaves the rest to merge.
+R4     high      Each reset cleared live handshake state in the   Fixed. A reset reaches the other domain only     Bench runs ``core_reset``, ``apb_reset``,
+                 other domain asynchronously, so enables could    through a two-flop synchronizer, as a            ``resets_min``; the crossings check at
+                 change inside that clock's setup window.         synchronous clear with priority, and the         sign-off.
+                                                                  toggles take three flops.
+R5     medium    With one reorder buffer, a sink that takes one   Fixed. The output has two halves of 256          Bench run ``sink16`` (``dec_ready`` high one
+                 byte every 16 cycles (exactly the average rate)  symbols, one filled by the traceback while the   cycle in 16), bit-exact, with the latency
+                 made the next traceback wait about 240 cycles.   other is sent.                                   bound and no input stall.
+=====  ========  ===============================================  ===============================================  ==============================================
+
+Review of the revised plan
+--------------------------
+
+The revised specification (interleaved ring pairs, the release rules, the
+``dec_count`` port, the output halves and the reset crossings) was reviewed
+again by a reviewer who had only the statement of work, the original plan and
+the revised specification. The reviewer worked the release rules through a
+cycle model of their own.
+
+=====  ========  ===============================================  ===============================================  ==============================================
+case   severity  failing case                                     outcome                                          covered by
+=====  ========  ===============================================  ===============================================  ==============================================
+V1     medium    A sink taking one byte every 16 cycles, with a   The bound is now stated with ``dec_ready``       Bench run ``sink16`` at full rate; the slow
+                 source that slows after two blocks, made a       high. The one-in-16 sink meets it at full rate   source with that sink is a listed limitation
+                 deadline release wait for a free half; one       only, which the specification now says.          in the specification.
+                 symbol took 2,604 cycles.
+V2     medium    Six index-phase bits, one per ring region,       Fixed. Eight bits indexed by the block number    Bench run ``ringfull`` after a deadline
+                 could not cover the seven blocks that the words  modulo 8.                                        release, with an index-phase change.
+                 from :math:`K` to :math:`K + 1527` can span; an
+                 overwritten bit would trace back with the wrong
+                 index.
+V3     medium    A reset cleared crossing data that the other     Fixed. The APB capture registers and the core's  Bench runs ``core_reset`` and ``apb_reset``
+                 clock was sampling: an access acknowledged just  read-data register have no reset. A core reset   (resets in every cycle of a transfer).
+                 before a core reset returned 0 with OKAY, and    during a macro write may corrupt that one word,
+                 ``presetn`` during a CTRL write could load a     which the specification says.
+                 mix of old and new bits.
+V4     medium    ``dec_count`` and partial bytes change the       No change. A padded byte would shift every       Bench run ``slow`` (partial bytes).
+                 8-bit packed interface; a frame synchronizer     later symbol and holding it would break the
+                 that ignores ``dec_count`` slips.                latency bound for a stopped source, so the
+                                                                  frame synchronizer must read ``dec_count``.
+                                                                  Partial bytes occur only below one symbol in
+                                                                  64 cycles.
+V5     low       The 12-bit count-cycle age wraps after an        Listed in the specification. The latency bound   Not tested.
+                 output stall of over 4,096 cycles and delays a   does not hold across such a stall in any case.
+                 release by up to about 2,000 cycles.
+V6     low       "Counted at the end of cycle :math:`t + 13`"     Fixed. A word is counted in cycle                The model and the bench runs ``slow`` and
+                 with "2,058 cycles ago" gave the deadline at     :math:`t_n + 14`, which gives the deadline at    ``gap``, bit-exact.
+                 :math:`t_R + 2071`, not the stated 2,072.        :math:`t_R + 2072`.
+V7     low       D = 2 does not hold where the index phase        Fixed in the derivation (D = 3); 15 bits still   The model's spread assertion.
+                 changes, where two symbols share one index.      suffice (11,656 below 16,384).
+V8     low       Reference phases in 32nds merge some symbol      The model's error-rate check compares with a     Model check at 8 and 10 dB.
+                 combinations (36 distinct pairs for k = 4), a    floating-point detector that uses the exact
+                 loss that the 0.5% figure does not cover.        phases.
+=====  ========  ===============================================  ===============================================  ==============================================
