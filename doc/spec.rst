@@ -62,6 +62,13 @@ removes it by rotating both samples of symbol :math:`n` by
 tail symbols :math:`u_{n-1}, u_{n-2}`. The tilt accumulator :math:`\lambda`
 adds 12 (k = 4) or 15 (k = 5) after each symbol.
 
+The detector is coherent. The carrier recovery ahead of it must hold the
+received carrier phase near one of the 16 state phases, within about
+:math:`\pm\pi/64`. Half-way between two states (:math:`\pi/16` off) the
+correct and the neighbouring phase state give equal metrics, and the error
+rate of the reference model at 10 dB Eb/N0 rises from 4.5e-4 to 1.1e-1
+(model/check_model.py, scratch runs of 20,000 symbols).
+
 The trellis state is :math:`m_n`, 16 phase states. A branch from state
 :math:`m` with symbol :math:`u` ends in :math:`(m + k_n u) \bmod 16`. Each
 state keeps the two latest symbols of its survivor as tentative decisions
