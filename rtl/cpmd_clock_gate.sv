@@ -1,0 +1,16 @@
+// Clock gate wrapper
+module cpmd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(test_mode),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,102 @@
+// Correlator of one current symbol
+module cpmd_correlator
+  import cpmd_pkg::*;
+#(
+  parameter int SYMBOL = 0
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            test_mode,
+  input  logic                            dt_valid,
+  input  logic                            dt_second,
+  input  logic                            dt_k5,
+  input  logic signed [DETILT_WIDTH-1:0]  dt_i,
+  input  logic signed [DETILT_WIDTH-1:0]  dt_q,
+  output logic [QUARTER_WIDTH-1:0]        corr_quarter
+);
+
+  logic fine_clk;
+  logic corr_clk;
+  logic term_valid;
+  logic term_second;
+  logic term_k5;
+  logic [1:0] term_select;
+  logic signed [TERM_WIDTH-1:0] fine_re [8];
+  logic signed [TERM_WIDTH-1:0] fine_im [8];
+
+  // Rotate the sample by the eight fine angles
+  cpmd_clock_gate u_fine_gate (
+    .clk(clk),
+    .enable(dt_valid),
+    .test_mode(test_mode),
+    .gated_clk(fine_clk)
+  );
+
+  for (genvar angle = 0; angle < 8; angle++) begin : g_angle
+    always_ff @(posedge fine_clk) begin
+      fine_re[angle] <= rot_fine_re(dt_i, dt_q, angle);
+      fine_im[angle] <= rot_fine_im(dt_i, dt_q, angle);
+    end
+  end
+
+  always_ff @(posedge fine_clk) begin
+    term_second <= dt_second;
+    term_k5 <= dt_k5;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= dt_valid;
+    end
+  end
+
+  // Turn by the quarter of the reference phase, load on sample 0, add on sample 1
+  cpmd_clock_gate u_corr_gate (
+    .clk(clk),
+    .enable(term_valid),
+    .test_mode(test_mode),
+    .gated_clk(corr_clk)
+  );
+
+  assign term_select = {term_k5, term_second};
+
+  for (genvar tail = 0; tail < TAILS; tail++) begin : g_tail
+    logic signed [TERM_WIDTH-1:0] re_option [4];
+    logic signed [TERM_WIDTH-1:0] im_option [4];
+    logic [3:0] re_negate;
+    logic [3:0] im_negate;
+    logic signed [CORR_WIDTH-1:0] re_base;
+    logic signed [CORR_WIDTH-1:0] im_base;
+    logic signed [CORR_WIDTH-1:0] re_term;
+    logic signed [CORR_WIDTH-1:0] im_term;
+    logic signed [CORR_WIDTH-1:0] re_sum;
+    logic signed [CORR_WIDTH-1:0] im_sum;
+
+    // Pick the fine rotation and quarter turn of each index and sample
+    for (genvar option = 0; option < 4; option++) begin : g_option
+      localparam int P = reference_phase(option / 2, option % 2, SYMBOL, tail);
+      localparam int FINE = P % 8;
+      localparam int QUARTER = P / 8;
+
+      assign re_option[option] = QUARTER % 2 == 1 ? fine_im[FINE] : fine_re[FINE];
+      assign im_option[option] = QUARTER % 2 == 1 ? fine_re[FINE] : fine_im[FINE];
+      assign re_negate[option] = QUARTER >= 2;
+      assign im_negate[option] = QUARTER == 1 || QUARTER == 2;
+    end
+
+    // Add the term, negated by inversion and carry in
+    assign re_base = term_second ? $signed(corr_quarter[ENTRY_WIDTH*tail +: CORR_WIDTH]) : '0;
+    assign im_base = term_second ? $signed(corr_quarter[ENTRY_WIDTH*tail+CORR_WIDTH +: CORR_WIDTH]) : '0;
+    assign re_term = CORR_WIDTH'(re_option[term_select]) ^ {CORR_WIDTH{re_negate[term_select]}};
+    assign im_term = CORR_WIDTH'(im_option[term_select]) ^ {CORR_WIDTH{im_negate[term_select]}};
+    assign re_sum = re_base + re_term + CORR_WIDTH'(re_negate[term_select]);
+    assign im_sum = im_base + im_term + CORR_WIDTH'(im_negate[term_select]);
+
+    always_ff @(posedge corr_clk) begin
+      corr_quarter[ENTRY_WIDTH*tail +: ENTRY_WIDTH] <= {im_sum, re_sum};
+    end
+  end
+
+endmodule
