@@ -9,14 +9,14 @@ module cpmd_acs
   input  logic                                k5,
   input  logic [BRANCHES*METRIC_WIDTH-1:0]    candidates,
   output logic [METRICS_WIDTH-1:0]            metrics,
-  output logic [4*STATES-1:0]                 tails,
+  output logic [4*STATES-1:0]                 tentatives,
   output logic [2*STATES-1:0]                 decision_word,
   output logic                                decision_k5
 );
 
   logic state_clk;
   logic [METRICS_WIDTH-1:0] next_metrics;
-  logic [4*STATES-1:0] next_tails;
+  logic [4*STATES-1:0] next_tentatives;
   logic [2*STATES-1:0] next_decisions;
 
   for (genvar destination = 0; destination < STATES; destination++) begin : g_destination
@@ -37,7 +37,7 @@ module cpmd_acs
 
       assign candidate[symbol] = k5 ? candidates[METRIC_WIDTH*BRANCH_K5 +: METRIC_WIDTH]
                                     : candidates[METRIC_WIDTH*BRANCH_K4 +: METRIC_WIDTH];
-      assign source_symbol[symbol] = k5 ? tails[4*SOURCE_K5+2 +: 2] : tails[4*SOURCE_K4+2 +: 2];
+      assign source_symbol[symbol] = k5 ? tentatives[4*SOURCE_K5+2 +: 2] : tentatives[4*SOURCE_K4+2 +: 2];
     end
 
     // Compare pairs, then the pair winners
@@ -49,7 +49,7 @@ module cpmd_acs
 
     // Select metric and tentative symbols
     assign next_metrics[METRIC_WIDTH*destination +: METRIC_WIDTH] = winner[1] ? upper_metric : lower_metric;
-    assign next_tails[4*destination +: 4] = {winner, source_symbol[winner]};
+    assign next_tentatives[4*destination +: 4] = {winner, source_symbol[winner]};
     assign next_decisions[2*destination +: 2] = winner;
   end
 
@@ -64,10 +64,10 @@ module cpmd_acs
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       metrics <= '0;
-      tails <= '0;
+      tentatives <= '0;
     end else begin
       metrics <= next_metrics;
-      tails <= next_tails;
+      tentatives <= next_tentatives;
     end
   end
 

@@ -3,7 +3,7 @@ module cpmd_bm_lane
   import cpmd_pkg::*;
 #(
   parameter int ANGLE = 0,
-  parameter bit HOLD = 1'b1
+  parameter int ISSUES = 2
 ) (
   input  logic                     clk,
   input  logic                     test_mode,
@@ -13,7 +13,7 @@ module cpmd_bm_lane
   input  logic                     hold_enable,
   input  logic [QUARTER_WIDTH-1:0] quarter,
   input  logic [3:0]               tail,
-  input  logic [METRIC_WIDTH-1:0]  metric,
+  input  logic [ISSUES*METRIC_WIDTH-1:0] metrics,
   output logic [METRIC_WIDTH-1:0]  result,
   output logic [METRIC_WIDTH-1:0]  held
 );
@@ -37,6 +37,7 @@ module cpmd_bm_lane
   logic result_clk;
   logic [ENTRY_WIDTH-1:0] selected;
   logic negated;
+  logic [METRIC_WIDTH-1:0] metric;
   logic signed [PRODUCT_WIDTH-1:0] real_part;
   logic signed [PRODUCT_WIDTH-1:0] imaginary_part;
   logic signed [PRODUCT_WIDTH-1:0] candidate;
@@ -54,7 +55,13 @@ module cpmd_bm_lane
     negated <= select_negate;
   end
 
-  // Rotate by the state phase and add to the metric
+  // Rotate by the state phase and add to the metric of the issue
+  if (ISSUES == 2) begin : g_two_issues
+    assign metric = negated ? metrics[METRIC_WIDTH +: METRIC_WIDTH] : metrics[0 +: METRIC_WIDTH];
+  end else begin : g_one_issue
+    assign metric = metrics;
+  end
+
   assign real_part = PRODUCT_WIDTH'($signed(selected[CORR_WIDTH-1:0]));
   assign imaginary_part = PRODUCT_WIDTH'($signed(selected[ENTRY_WIDTH-1:CORR_WIDTH]));
   assign candidate = {1'b0, metric, 8'd0}
@@ -74,7 +81,7 @@ module cpmd_bm_lane
   end
 
   // Hold the first issue until the compare
-  if (HOLD) begin : g_hold
+  if (ISSUES == 2) begin : g_hold
     logic hold_clk;
 
     cpmd_clock_gate u_hold_gate (

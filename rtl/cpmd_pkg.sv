@@ -110,7 +110,9 @@ package cpmd_pkg;
     return sum[8 +: TERM_WIDTH];
   endfunction
 
-  // Modulo compare of path metrics, x above y when (x - y) mod 2^15 is positive
+  // Modulo compare of path metrics, x above y when (x - y) mod 2^15 is positive.
+  // Compare the low bits by magnitude, in the sense given by the top bits, so that
+  // no zero test has to wait for a subtraction.
   function automatic logic metric_above(
     logic [METRIC_WIDTH-1:0] x,
     logic [METRIC_WIDTH-1:0] y

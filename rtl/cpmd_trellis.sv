@@ -24,7 +24,7 @@ module cpmd_trellis
   logic [2:0] level_valid;
   logic pending_k5;
   logic step_k5;
-  logic [4*STATES-1:0] tails;
+  logic [4*STATES-1:0] tentatives;
   logic [BRANCHES*METRIC_WIDTH-1:0] candidates;
 
   // Track the symbol through the correlators and the step cycles c0..c3
@@ -67,7 +67,7 @@ module cpmd_trellis
 
         cpmd_bm_lane #(
           .ANGLE(state % 8),
-          .HOLD(1'b0)
+          .ISSUES(1)
         ) u_lane (
           .clk(clk),
           .test_mode(test_mode),
@@ -76,8 +76,8 @@ module cpmd_trellis
           .result_enable(step_phase[1]),
           .hold_enable(1'b0),
           .quarter(corr_word[QUARTER_WIDTH*symbol +: QUARTER_WIDTH]),
-          .tail(tails[4*state +: 4]),
-          .metric(metrics[METRIC_WIDTH*state +: METRIC_WIDTH]),
+          .tail(tentatives[4*state +: 4]),
+          .metrics(metrics[METRIC_WIDTH*state +: METRIC_WIDTH]),
           .result(candidates[METRIC_WIDTH*(STATES*symbol+state) +: METRIC_WIDTH]),
           .held(unused_held)
         );
@@ -86,35 +86,30 @@ module cpmd_trellis
   end else begin : g_lanes_32
     logic select_enable;
     logic result_enable;
-    logic issue_b;
 
     // Issue A (states 0..7) in c0 and c1, issue B (states 8..15) in c1 and c2
     assign select_enable = step_phase[0] || step_phase[1];
     assign result_enable = step_phase[1] || step_phase[2];
-    assign issue_b = step_phase[2];
 
     for (genvar symbol = 0; symbol < SYMBOLS; symbol++) begin : g_symbol
       for (genvar state = 0; state < STATES / 2; state++) begin : g_state
         logic [3:0] tail;
-        logic [METRIC_WIDTH-1:0] metric;
 
-        assign tail = step_phase[1] ? tails[4*(state+8) +: 4] : tails[4*state +: 4];
-        assign metric = issue_b ? metrics[METRIC_WIDTH*(state+8) +: METRIC_WIDTH]
-                                : metrics[METRIC_WIDTH*state +: METRIC_WIDTH];
+        assign tail = step_phase[1] ? tentatives[4*(state+8) +: 4] : tentatives[4*state +: 4];
 
         cpmd_bm_lane #(
           .ANGLE(state),
-          .HOLD(1'b1)
+          .ISSUES(2)
         ) u_lane (
           .clk(clk),
           .test_mode(test_mode),
           .select_enable(select_enable),
           .select_negate(step_phase[1]),
           .result_enable(result_enable),
-          .hold_enable(issue_b),
+          .hold_enable(step_phase[2]),
           .quarter(corr_word[QUARTER_WIDTH*symbol +: QUARTER_WIDTH]),
           .tail(tail),
-          .metric(metric),
+          .metrics({metrics[METRIC_WIDTH*(state+8) +: METRIC_WIDTH], metrics[METRIC_WIDTH*state +: METRIC_WIDTH]}),
           .result(candidates[METRIC_WIDTH*(STATES*symbol+state+8) +: METRIC_WIDTH]),
           .held(candidates[METRIC_WIDTH*(STATES*symbol+state) +: METRIC_WIDTH])
         );
@@ -131,7 +126,7 @@ module cpmd_trellis
     .k5(step_k5),
     .candidates(candidates),
     .metrics(metrics),
-    .tails(tails),
+    .tentatives(tentatives),
     .decision_word(decision_word),
     .decision_k5(decision_k5)
   );
