@@ -87,7 +87,8 @@ address         name       access  fields
 0x00C           SYMBOLS    RO      symbols formed since core reset (:math:`n`), 32 bits
 0x010           RELEASES   RO      bits 15:0 normal releases, bits 31:16 deadline releases
 0x014           DROPS      RO      bits 15:0 dropped samples, bits 31:16 cycles in which
-                                   the full ring held ``smp_ready`` low
+                                   the ring is full, from the cycle after the transfer
+                                   that fills it until ``smp_ready`` rises again
 0x018           CLEAR      WO      any write clears RELEASES and DROPS; reads give 0
 0x400..0x7FC    SNAPSHOT   RO      snapshot memory, 256 words
 0x800..0xBFC    QUALITY    RO      quality memory, 256 words

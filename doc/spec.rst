@@ -177,7 +177,9 @@ drop. The first sample transferred after the register changes in the core
 domain is then discarded, and pairing continues with the sample after it as if
 the discarded one had not come. The pairing thus moves by one sample, and
 symbols stay at least four cycles apart. The dropped sample is counted in
-``DROPS.SAMPLES``. A second change before the drop is taken arms no second
+``DROPS.SAMPLES``. While the pairing is wrong the decisions are wrong too, and
+after it is put right the detector needs time to lock again: in 240 model
+trials without noise, 6% took more than 100 symbols and the longest took 344. A second change before the drop is taken arms no second
 drop.
 
 De-tilt. Both samples of symbol :math:`n` are rotated by
