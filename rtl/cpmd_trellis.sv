@@ -23,7 +23,6 @@ module cpmd_trellis
   logic [3:0] step_phase;
   logic [2:0] level_valid;
   logic pending_k5;
-  logic step_k5;
   logic [4*STATES-1:0] tentatives;
   logic [BRANCHES*METRIC_WIDTH-1:0] candidates;
 
@@ -48,14 +47,8 @@ module cpmd_trellis
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_k5 <= 1'b0;
-      step_k5 <= 1'b0;
-    end else begin
-      if (symbol_formed) begin
-        pending_k5 <= symbol_k5;
-      end
-      if (lead_in[2]) begin
-        step_k5 <= pending_k5;
-      end
+    end else if (symbol_formed) begin
+      pending_k5 <= symbol_k5;
     end
   end
 
@@ -123,7 +116,8 @@ module cpmd_trellis
     .rst_n(rst_n),
     .test_mode(test_mode),
     .update(step_phase[3]),
-    .k5(step_k5),
+    .k5_load(lead_in[2]),
+    .k5_next(pending_k5),
     .candidates(candidates),
     .metrics(metrics),
     .tentatives(tentatives),
