@@ -162,4 +162,5 @@ presetn        4 ``pclk`` cycles (160 ns)            the APB slave and its cross
 Each may be asserted alone, at any time, or with the other. The core leaves
 reset on the second rising edge of ``core_clk`` after ``core_rst_n`` rises,
 and the APB slave on the second rising edge of ``pclk`` after ``presetn``
-rises.
+rises. The first APB setup phase may therefore come in the third ``pclk``
+cycle after ``presetn`` rises, not earlier.

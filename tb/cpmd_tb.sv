@@ -1335,6 +1335,10 @@ module cpmd_tb;
   task automatic test_ringfull();
     logic [31:0] value;
     longint hold_start;
+    longint wait_start;
+    longint stopped_samples;
+    longint formed;
+    int kept;
     int total;
     watchdog_cycles = 70000;
     total = 3000;
@@ -1368,9 +1372,33 @@ module cpmd_tb;
     while (core_cycle - hold_start < 3200) @(core_drive);
     wait_core(100);
 
-    // Release the output and drain
+    // Release the output and check the traceback behind the full ring
+    // The half sent first takes a chunk whose traceback reads back to the oldest
+    // kept word, for about 1,500 cycles. K stays at that chunk's first symbol
+    // meanwhile, so the input stays stopped and STATUS gives S - K with S fixed.
     $display("ringfull: output released after %0d cycles", core_cycle - hold_start);
+    stopped_samples = sample_transfers;
     sink_mode = SinkReady;
+    wait_core(300);
+    kept = received_symbols;
+    formed = sample_transfers / 2;
+    reg_read(AddrStatus, value);
+    $display("ringfull: STATUS %08h in the traceback, %0d symbols formed and %0d delivered", value, formed, kept);
+    if (kept != 512 || !value[16] || !value[17] || longint'(value[10:0]) != formed - kept
+        || sample_transfers / 2 != formed) begin
+      report_error($sformatf("STATUS %08h in the traceback with %0d..%0d symbols formed and %0d delivered", value,
+                             formed, sample_transfers / 2, kept));
+    end
+
+    // Let the input resume only as the traceback ends
+    wait_start = core_cycle;
+    while (received_symbols == kept && core_cycle - wait_start < LatencyLimit) @(core_drive);
+    if (sample_transfers > stopped_samples + 2) begin
+      report_error($sformatf("%0d samples taken before the first byte of the chunk behind the full ring",
+                             sample_transfers - stopped_samples));
+    end
+
+    // Drain
     wait_tx_sent(40000);
     wait_received(total, 4 * LatencyLimit);
     $display("ringfull: %0d symbols compared, %0d mismatches, %0d held cycles in %0d episodes", received_symbols,
@@ -1881,6 +1909,31 @@ module cpmd_tb;
     reg_expect(AddrSymbols, 32'h0, "SYMBOLS after both resets");
 
     // Play the short case bit for bit
+    sink_mode = SinkReady;
+    play_case("short", 1);
+    check_case_counters();
+
+    // Core reset with a byte waiting and half a symbol taken
+    // The short case is offered from inside the reset, so that its first sample
+    // goes in at the first cycle that the core allows.
+    $display("resets_min: core_rst_n with a byte waiting and half a symbol taken");
+    receive_reset(ReceiveAny);
+    latency_check = 0;
+    sink_mode = SinkRandom;
+    sink_percent = 50;
+    start_modulator(1200, 0);
+    do @(core_drive); while (received_bytes < 20 || !dec_valid || dec_ready || tx_next_sample % 2 != 1
+                             || last_transfer_cycle + 1 != core_cycle);
+    #((0.3 + (core_period_ns - 2.0) * real'($urandom_range(0, 1000)) / 1000.0) * 1ns);
+    core_rst_n = 1'b0;
+    core_reset_taken();
+    $display("resets_min: reset after %0d bytes and %0d samples", received_bytes, tx_next_sample);
+    fork
+      begin
+        #(real'(CoreResetMinCycles) * core_period_ns * 1ns);
+        core_rst_n = 1'b1;
+      end
+    join_none
     sink_mode = SinkReady;
     play_case("short", 1);
     check_case_counters();
