@@ -1,0 +1,63 @@
+# Cpmd build
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+BUILD_DIR ?= $(CURDIR)/build
+DESIGN_JSON ?= $(CURDIR)/design.json
+MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
+RESULTS_DIR := $(BUILD_DIR)/flow/results/sky130hd/cpmd/base
+REPORTS_DIR := $(BUILD_DIR)/flow/reports/sky130hd/cpmd/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
+
+.PHONY: all macros synth floorplan place check-floorplan cts route final gds clean
+
+all: place check-floorplan
+
+# Run-time SRAM views
+macros:
+	python3 flow/make_macros.py --out $(BUILD_DIR)/macros --need $(MACROS)
+
+# Flow stages
+synth: macros
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(REPORTS_DIR)/3_place.png
+
+# Placed layout picture
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach macro,$(MACROS),$(BUILD_DIR)/macros/$(macro).lef)
+
+$(REPORTS_DIR)/3_place.png: $(RESULTS_DIR)/3_place.def flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd def_path=$< -rd lefs="$(PICTURE_LEFS)" \
+		-rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+		-rd out=$@ -rd width=1600 -rd height=1000
+
+check-floorplan: place
+	openroad -python -exit -no_splash flow/check_floorplan.py --config flow/config.mk \
+		--floorplan $(RESULTS_DIR)/2_1_floorplan.odb --placed $(RESULTS_DIR)/3_place.odb
+
+# Later stages
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+gds: final
+	$(ORFS) $(RESULTS_DIR)/6_final.gds
+
+clean:
+	rm -rf $(BUILD_DIR)/flow $(BUILD_DIR)/macros

@@ -1,0 +1,119 @@
+# Flow settings for cpmd
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+BUILD_DIR ?= $(PROJECT_DIR)/build
+
+# Design
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(1))' $(DESIGN_JSON))
+in_project = $(foreach file,$(1),$(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file)))
+
+export DESIGN_NAME := $(call design_field,d["top"])
+export DESIGN_NICKNAME = cpmd
+export PLATFORM = sky130hd
+export VERILOG_FILES := $(call in_project,$(call design_field," ".join(d["files"])))
+export SDC_FILE := $(call in_project,$(call design_field,d["flow"]["sdc"][0]))
+export WORK_HOME = $(BUILD_DIR)/flow
+
+# Constraints
+# Leave scan_en and test_mode free in the flow's SDC, so that shift paths
+# get repaired as well.
+export CPMD_TEST_PORTS_FREE = 1
+
+# Threads and seed
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# Macros
+# The release ships a typical view only, so the slow and fast corners read it
+# too. Figures on paths into and out of the SRAMs are estimates.
+export MACRO_DIR = $(BUILD_DIR)/macros
+export MACROS := $(call design_field," ".join(d["macros"]))
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(MACRO_DIR)/$(macro).gds)
+
+# Corners
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The hierarchy is kept, so that the report counts cells by unit. The stock
+# adder map is left out because its ripple adders missed the clock by 9.7 ns
+# before placement. Yosys's own ABC pass stays in (no -noabc): without it the
+# netlist grew from 102,000 to 127,000 cells, past the size ceiling, for no
+# gain in slack.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS :=
+export ABC_CLOCK_PERIOD_IN_PS = 12800
+
+# Floorplan
+# The core counts standard cells and macros at the starting utilization,
+# 1.6:1 wide. flow/floorplan.tcl sizes it again from the synthesized
+# netlist so that the north edge meets the SRAM routing offset.
+export CORE_UTILIZATION = 45
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 10
+export MACRO_GAP = 60
+export MACRO_CHANNEL = 120
+export MACRO_HALO = 10
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Scan flops go in once the floorplan exists, before the power grid
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan chains are stitched by location after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Placement hooks
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fanout_tree.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cell_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# Stage inputs
+# ORFS redoes a stage when a file that it knows of is newer. The hooks and
+# the settings above are added by a stamp per stage, which holds their
+# checksums and values and is rewritten only when they change.
+STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+STAMP_DIR = $(WORK_HOME)/stamps
+
+synth_inputs = $(VERILOG_FILES) $(SDC_FILE) $(ADDITIONAL_LIBS)
+synth_settings = SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ABC_AREA \
+	ADDER_MAP_FILE SYNTH_ARGS ABC_CLOCK_PERIOD_IN_PS VERILOG_TOP_PARAMS
+floorplan_inputs = $(POST_FLOORPLAN_TCL) $(POST_MACRO_PLACE_TCL) $(ADDITIONAL_LEFS)
+floorplan_settings = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_GAP MACRO_CHANNEL \
+	MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+pdn_inputs = $(PDN_TCL)
+place_inputs = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) \
+	$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
+place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN NUM_CORES
+
+$(STAMP_DIR)/%.stamp: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $($*_inputs); echo '$(foreach name,$($*_settings),$(name)=$($(name)))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage $* inputs changed"; fi
+
+FORCE:
+
+$(STAGE_DIR)/1_1_yosys_canonicalize.rtlil: $(STAMP_DIR)/synth.stamp
+$(STAGE_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.stamp
+$(STAGE_DIR)/2_4_floorplan_pdn.odb: $(STAMP_DIR)/pdn.stamp
+$(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(STAMP_DIR)/place.stamp
