@@ -13,7 +13,8 @@ REPORTS_DIR := $(BUILD_DIR)/flow/reports/sky130hd/cpmd/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all macros synth floorplan place check-floorplan cts route final gds clean
+.PHONY: all macros synth floorplan place check-floorplan cts route final gds clean \
+	model cases check-cases bench early ci
 
 all: place check-floorplan
 
@@ -61,3 +62,28 @@ gds: final
 
 clean:
 	rm -rf $(BUILD_DIR)/flow $(BUILD_DIR)/macros
+
+# Reference model and cases
+model:
+	python3 model/check_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+check-cases:
+	rm -rf $(BUILD_DIR)/cases
+	python3 model/gen_cases.py $(BUILD_DIR)/cases
+	diff -r $(BUILD_DIR)/cases tests/cases
+	@echo "committed cases equal a fresh run of the generator"
+
+# Sign-off groups that need only the sources
+bench:
+	signoff run signoff/cpmd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff-bench
+
+# Constraints and taps on the placed database
+early: place
+	signoff run signoff/cpmd.toml --early $(RESULTS_DIR)/3_place.odb -j 4
+
+# Continuous integration
+ci: check-cases bench check-floorplan early
+
