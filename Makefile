@@ -13,8 +13,8 @@ REPORTS_DIR := $(BUILD_DIR)/flow/reports/sky130hd/cpmd/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all macros synth floorplan place check-floorplan cts route final gds clean \
-	model cases check-cases bench early ci
+.PHONY: all macros synth floorplan place check-floorplan cts check-clock-tree grt route final gds clean \
+	model cases check-cases bench bench-lanes64 early ci
 
 all: place check-floorplan
 
@@ -47,11 +47,23 @@ check-floorplan: place
 	openroad -python -exit -no_splash flow/check_floorplan.py --config flow/config.mk \
 		--floorplan $(RESULTS_DIR)/2_1_floorplan.odb --placed $(RESULTS_DIR)/3_place.odb
 
-# Later stages
+# Clock tree and global route
 cts: place
 	$(ORFS) cts
 
-route: cts
+check-clock-tree: cts
+	openroad -python -exit -no_splash flow/check_clock_tree.py --odb $(RESULTS_DIR)/4_cts.odb
+
+grt: cts
+	$(ORFS) grt
+	$(MAKE) --no-print-directory $(BUILD_DIR)/5_1_grt_congestion.png
+
+# Congestion picture
+$(BUILD_DIR)/5_1_grt_congestion.png: $(RESULTS_DIR)/5_1_grt.odb flow/congestion_picture.py
+	openroad -python -exit -no_splash flow/congestion_picture.py --odb $< --out $@
+
+# Later stages
+route: grt
 	$(ORFS) route
 
 final: route
@@ -80,10 +92,14 @@ check-cases:
 bench:
 	signoff run signoff/cpmd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff-bench
 
+# Bench runs at the other lane count
+bench-lanes64:
+	python3 tb/run_bench.py --lanes 64 --out $(BUILD_DIR)/bench_lanes
+
 # Constraints and taps on the placed database
 early: place
 	signoff run signoff/cpmd.toml --early $(RESULTS_DIR)/3_place.odb -j 4
 
 # Continuous integration
-ci: check-cases bench check-floorplan early
+ci: check-cases bench bench-lanes64 check-floorplan early
 

@@ -21,7 +21,11 @@ registers and APB slave               836          836          /
 whole block                           105,825      147,907      about 37,000
 ====================================  ===========  ===========  ==========
 
-``BM_LANES = 32`` is the nearer to the planned size, and it stays. The
+``BM_LANES = 32`` is the nearer to the planned size, and it stays. Both
+values are bit-exact against the model: the sign-off bench runs the default,
+and tb/run_bench.py (``make bench-lanes64``) builds the same bench on a copy
+of the top whose default is 64 lanes; all twelve runs pass there (commit
+after 9c0050e). The
 64-lane build adds 42,000 cells for no change in throughput, and would pass
 the size ceiling of the specification (1.5 times 74,000 cells).
 
