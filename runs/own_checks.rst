@@ -1,0 +1,24 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input, to show that
+it fails.
+
+=========================  ==================================================  ==============================================
+check                      bad input                                           result
+=========================  ==================================================  ==============================================
+flow/check_floorplan.py    a copy of the placed database with                  exit 1, three failures: ``column 2 aligned``,
+                           ``u_survivor/u_ring_ram_2/u_macro`` moved 40 um      ``column 2 west gap: 20.26 um, at least 60``,
+                           west and mirrored to MX                             ``u_ring_ram_2 orientation: MX, target R0``
+make check-cases           one line of ``short.expect.hex`` changed in a copy   ``diff`` exits 1 and names the line
+tb/cpmd_tb.sv              one expected byte altered; a case file missing       BENCH FAIL; the missing file fails the run
+model/check_model.py       de-tilt off, swapped index tables, a two-cycle       each check fails on its variant (85% symbol
+                           traceback, no selection, c_4 = 182                  errors, 2.35e-1 and 1.28e-1, latency 6,530,
+                                                                               spread 6,066, range bounds broken)
+tb/run_bench.py            a parse of the last line that kept the simulator's  0 of 12 runs passed, exit 1
+                           closing report
+=========================  ==================================================  ==============================================
+
+The placement database for the first row was written by a short script in a
+scratch folder and is not kept. The bench's failures were shown on scratch
+copies of the case files.
