@@ -420,9 +420,11 @@ Ring full
 
 With :math:`S` the number of symbols formed and :math:`K` equal to
 :math:`R_\mathrm{keep}` while a traceback runs and to :math:`R` otherwise,
-``smp_ready`` is low while :math:`S - K \ge 1528`. The margin covers the
-symbols still in the pipeline, so no word that a traceback still needs is ever
-overwritten. With the output stalled the ring fills in about 4,000 cycles at
+``smp_ready`` falls within two cycles after :math:`S - K` reaches 1,528 and
+stays low until it is below 1,528 again. At most one more symbol can be formed
+in those two cycles, so :math:`S - K` stays below 1,530. The margin to the
+1,536 words of the ring covers the symbols still in the pipeline, so no word
+that a traceback still needs is ever overwritten. With the output stalled the ring fills in about 4,000 cycles at
 full rate; the input then stops, and no sample or decision is lost.
 
 Output
