@@ -57,7 +57,7 @@ tools. It regenerates the test cases and compares them with the committed
 ones, runs `signoff` on the lock, the design, the bench, coverage and
 mutants, runs the bench at 64 lanes, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
-placed database. It takes about 45 minutes on four to six cores.
+placed database. A run from a fresh clone with an empty HOME took 31 minutes on four to six cores (commit 9c0050e), before the 64-lane bench runs were added (about 2 minutes more).
 
 | command | what it does |
 |---|---|
