@@ -13,7 +13,8 @@ REPORTS_DIR := $(BUILD_DIR)/flow/reports/sky130hd/cpmd/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
 
-.PHONY: all macros synth floorplan place check-floorplan cts check-clock-tree grt route final gds clean \
+.PHONY: all macros synth floorplan place check-floorplan cts check-clock-tree grt check-clock-tree-routed \
+	route final gds clean \
 	model cases check-cases bench bench-lanes64 early ci
 
 all: place check-floorplan
@@ -54,13 +55,18 @@ cts: place
 check-clock-tree: cts
 	openroad -python -exit -no_splash flow/check_clock_tree.py --odb $(RESULTS_DIR)/4_cts.odb
 
+check-clock-tree-routed: grt
+	openroad -python -exit -no_splash flow/check_clock_tree.py --odb $(RESULTS_DIR)/5_1_grt.odb \
+		--parasitics global_route
+
 grt: cts
 	$(ORFS) grt
 	$(MAKE) --no-print-directory $(BUILD_DIR)/5_1_grt_congestion.png
 
 # Congestion picture
 $(BUILD_DIR)/5_1_grt_congestion.png: $(RESULTS_DIR)/5_1_grt.odb flow/congestion_picture.py
-	openroad -python -exit -no_splash flow/congestion_picture.py --odb $< --out $@
+	openroad -python -exit -no_splash flow/congestion_picture.py --odb $< \
+		--report $(REPORTS_DIR)/congestion.rpt --out $@
 
 # Later stages
 route: grt

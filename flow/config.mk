@@ -88,6 +88,32 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
+# Clock tree
+# flow/clock_trunk.tcl builds the core_clk trunk and sets the tree builder's
+# arguments for the nets below it. Balancing and timing repair run in
+# POST_CTS_TCL, after the SDC is read again so that the port budgets count
+# from the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CPMD_FUNC_SDC := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 150
+export HOLD_SLACK_MARGIN = 0.05
+
+# Global routing
+# Congestion is allowed, so that a run with overflow still reports its
+# timing and congestion. Repair at global route and detailed routing wait
+# for a run without overflow, since each incremental route repeats the
+# overflow iterations. The stock antenna repair gives way to the one in
+# flow/route.tcl, which keeps a ratio margin.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and
 # the settings above are added by a stamp per stage, which holds their
@@ -105,6 +131,11 @@ pdn_inputs = $(PDN_TCL)
 place_inputs = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) \
 	$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN NUM_CORES
+cts_inputs = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CPMD_FUNC_SDC)
+cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+	HOLD_SLACK_MARGIN MACRO_HALO NUM_CORES
+grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)
@@ -117,3 +148,5 @@ $(STAGE_DIR)/1_1_yosys_canonicalize.rtlil: $(STAMP_DIR)/synth.stamp
 $(STAGE_DIR)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan.stamp
 $(STAGE_DIR)/2_4_floorplan_pdn.odb: $(STAMP_DIR)/pdn.stamp
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(STAMP_DIR)/place.stamp
+$(STAGE_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts.stamp
+$(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.stamp

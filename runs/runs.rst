@@ -3,7 +3,9 @@ Runs
 
 One row for each run of the flow that decided something. Figures are at the
 slow corner (ss, 1.60 V, 100 C) with 5% derates and 0.38 ns uncertainty;
-hold, overflow and DRC are given once the stage that measures them has run.
+hold (the fast corner) is given from the clock tree on, overflow from global
+routing. The global-route figures come from a separate session on that
+run's routes, without repair.
 
 =====================  ========  ============  =========  =========  ======  ========  ===  ==============  ====================
 run                    commit    stage         WNS (ns)   TNS (ns)   hold    overflow  DRC  area (um2)      record
@@ -12,6 +14,8 @@ synth, 32 lanes        21a88a7   synthesis     --         --         --      -- 
 synth, 64 lanes        21a88a7   synthesis     --         --         --      --        --   2,392,648       synth_lanes.rst
 place 1                57c6ac1   placement     -0.845     -79.520    --      --        --   2,572,472       place_step_index.rst
 place 2                21a88a7   placement     -0.034     -0.065     --      --        --   2,581,339       place_step_index.rst
+cts 1                  21a88a7   clock tree    -0.273     -5.449     +0.032  --        --   --              cts_grt_1.rst
+grt 1                  21a88a7   global route  -4.22      --         -0.253  13,366    --   --              cts_grt_1.rst
 =====================  ========  ============  =========  =========  ======  ========  ===  ==============  ====================
 
 Areas count standard cells and the eight macros (1,525,700 um2). The

@@ -1,0 +1,313 @@
+"""Core clock tree check"""
+
+# Run as: openroad -python -exit flow/check_clock_tree.py --odb DB.odb
+#         [--parasitics placement|global_route]
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+# Limits of the specification
+MAX_INSERTION_NS = 3.5
+MAX_SKEW_NS = 0.6
+CLOCK = "core_clk"
+
+# Corners and modes of the flow
+CORNERS = {
+    "slow": "sky130_fd_sc_hd__ss_100C_1v60.lib",
+    "fast": "sky130_fd_sc_hd__ff_n40C_1v95.lib",
+}
+MODES = {
+    "func": "constraints/cpmd_func.sdc",
+    "shift": "constraints/cpmd_shift.sdc",
+}
+ROUTING_LAYERS = {"MIN_ROUTING_LAYER": "met1", "MAX_ROUTING_LAYER": "met4",
+                  "MIN_CLK_ROUTING_LAYER": "met3"}
+
+# Cells that the clock passes through on its way to the sinks
+PASS_THROUGH = re.compile(r"__(clkbuf|buf|bufinv|clkinvlp|clkinv|inv|clkdlybuf\w+|dlygate\w+|dlymetal\w+|s?dlclkp)_\d+$")
+GATE_OUTPUT = {"sdlclkp": "GCLK", "dlclkp": "GCLK"}
+
+PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESULT_MARK = "clock_tree_result: "
+
+# Arrivals and slews per pin, in the session's time unit
+# An arrival is the late one of the rising clock edge, with the SDC's
+# derates, so insertion and skew are read as setup checks see them.
+TCL_PROCS = r"""
+proc clock_check_arrivals {pins clock} {
+  sta::worst_slack_cmd max
+  set lines {}
+  foreach name $pins {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set found {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> scene path_clock mark]} continue
+      if {$path_clock ne $clock || $mark ne "^"} continue
+      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+      if {![dict exists $found $scene] || $time > [dict get $found $scene]} {
+        dict set found $scene $time
+      }
+    }
+    $paths finish
+    dict for {scene time} $found {
+      lappend lines "$name $scene $time"
+    }
+  }
+  return [join $lines "\n"]
+}
+
+proc clock_check_slews {pins scenes} {
+  set lines {}
+  foreach name $pins {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    foreach scene $scenes {
+      set worst 0.0
+      foreach rf {rise fall} {
+        set slew [$vertex slew_scenes_string $rf [list [sta::find_scene $scene]] max 0 4]
+        set worst [expr {max($worst, $slew)}]
+      }
+      lappend lines "$name $scene $worst"
+    }
+  }
+  return [join $lines "\n"]
+}
+
+# Record clock-path transition limits as the SDC sets them
+set ::clock_check_slew_limits {}
+rename ::sta::set_slew_limit_clk ::clock_check_set_slew_limit_clk
+proc ::sta::set_slew_limit_clk {clock rf path_type min_max slew} {
+  if {$path_type eq "clk" && $min_max eq "max"} {
+    lappend ::clock_check_slew_limits [sta::get_name $clock] [sta::time_sta_ui $slew]
+  }
+  ::clock_check_set_slew_limit_clk $clock $rf $path_type $min_max $slew
+}
+"""
+
+failures = []
+
+
+def check(name, passed, detail):
+    print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}", flush=True)
+    if not passed:
+        failures.append(name)
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--parasitics", choices=("placement", "global_route"), default="placement")
+    parser.add_argument("--max-insertion", type=float, default=MAX_INSERTION_NS)
+    parser.add_argument("--max-skew", type=float, default=MAX_SKEW_NS)
+    parser.add_argument("--max-clock-slew", type=float, help="clock-path transition limit on top of the SDC's")
+    parser.add_argument("--macros", default=os.path.join(PROJECT_DIR, "build", "macros"))
+    parser.add_argument("--mode", choices=sorted(MODES), help="measure one mode in this session")
+    return parser.parse_args()
+
+
+def tcl_list(names):
+    """Brace each name, since instance names hold escaped brackets."""
+    return " ".join(f"{{{name}}}" for name in names)
+
+
+def tcl_lines(design, command):
+    text = design.evalTclString(command)
+    return [line.split() for line in text.splitlines() if line.strip()]
+
+
+def trace_tree(block, port_name):
+    """Walk the clock net from the port through buffers and gates."""
+    port = block.findBTerm(port_name)
+    if port is None or port.getNet() is None:
+        raise RuntimeError(f"port {port_name} has no net")
+    nets = [port.getNet()]
+    seen = set()
+    tree_pins = []
+    sinks = []
+    while nets:
+        net = nets.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            name = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            tree_pins.append(name)
+            if iterm.isOutputSignal():
+                continue
+            if PASS_THROUGH.search(master):
+                kind = re.search(r"__(\w+?)_\d+$", master).group(1)
+                output = inst.findITerm(GATE_OUTPUT.get(kind, "X" if "inv" not in kind else "Y"))
+                # Skip the tree builder's dummy loads, whose outputs are open
+                if output is not None and output.getNet() is not None:
+                    nets.append(output.getNet())
+            else:
+                sinks.append((name, inst.getMaster().isBlock()))
+    return tree_pins, sinks
+
+
+def measure_mode(args):
+    from openroad import Design, Tech
+
+    sdc = os.path.join(PROJECT_DIR, MODES[args.mode])
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    kit_lib_dir = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/lib")
+    macro_libs = sorted(os.path.join(args.macros, name) for name in os.listdir(args.macros)
+                        if name.endswith("_TT_1p8V_25C.lib"))
+    if not macro_libs:
+        raise RuntimeError(f"no SRAM Liberty view in {args.macros}")
+
+    # Read the design and both corners
+    print(f"{args.mode}: reading {args.odb}", flush=True)
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(args.odb)
+    block = design.getBlock()
+    design.evalTclString(f"define_corners {' '.join(CORNERS)}")
+    for corner, lib in CORNERS.items():
+        for path in [os.path.join(kit_lib_dir, lib)] + macro_libs:
+            design.evalTclString(f"read_liberty -corner {corner} {{{path}}}")
+
+    # Read the mode's SDC against the built tree
+    print(f"{args.mode}: reading {sdc}", flush=True)
+    design.evalTclString(TCL_PROCS)
+    design.evalTclString("set ::clock_tree_built 1")
+    design.evalTclString(f"source {{{sdc}}}")
+    design.evalTclString("set_propagated_clock [all_clocks]")
+
+    # Estimate parasitics once the clocks propagate, so that clock nets count
+    for name, value in ROUTING_LAYERS.items():
+        os.environ.setdefault(name, value)
+    design.evalTclString(f"source {{{flow_home}/platforms/sky130hd/setRC.tcl}}")
+    if args.parasitics == "global_route":
+        if design.evalTclString("grt::have_routes") != "1":
+            raise RuntimeError(f"{args.odb} holds no global routes")
+        design.evalTclString("estimate_parasitics -global_routing")
+    else:
+        design.evalTclString("estimate_parasitics -placement")
+    limits = design.evalTclString("set ::clock_check_slew_limits").split()
+    limits = [float(value) for clock, value in zip(limits[::2], limits[1::2]) if clock == CLOCK]
+    if args.max_clock_slew is not None:
+        limits.append(args.max_clock_slew)
+    slew_limit = min(limits, default=None)
+
+    # Trace the tree and time it
+    tree_pins, sinks = trace_tree(block, CLOCK)
+    macro_sinks = [name for name, is_macro in sinks if is_macro]
+    print(f"{args.mode}: {len(sinks)} sinks ({len(macro_sinks)} SRAM clock pins), "
+          f"{len(tree_pins)} tree pins", flush=True)
+    sink_names = [name for name, _ in sinks]
+    arrivals = {}
+    for name, scene, value in tcl_lines(design, f"clock_check_arrivals {{{tcl_list(sink_names)}}} {CLOCK}"):
+        arrivals.setdefault(scene, {})[name] = float(value)
+    slews = {}
+    for name, scene, value in tcl_lines(design, f"clock_check_slews {{{tcl_list(tree_pins)}}} {{{' '.join(CORNERS)}}}"):
+        slews.setdefault(scene, {})[name] = float(value)
+
+    result = {"mode": args.mode, "slew_limit": slew_limit, "corners": {}}
+    for corner in CORNERS:
+        times = arrivals.get(corner, {})
+        missing = [name for name in sink_names if name not in times]
+        latest = max(times, key=times.get) if times else None
+        earliest = min(times, key=times.get) if times else None
+        macro_times = [times[name] for name in macro_sinks if name in times]
+        corner_slews = slews.get(corner, {})
+        worst_slew_pin = max(corner_slews, key=corner_slews.get) if corner_slews else None
+        over = sorted((name for name, value in corner_slews.items()
+                       if slew_limit is not None and value > slew_limit), key=corner_slews.get, reverse=True)
+        result["corners"][corner] = {
+            "sinks": len(times),
+            "missing": missing[:10],
+            "missing_count": len(missing),
+            "insertion": times[latest] if latest else None,
+            "insertion_pin": latest,
+            "earliest": times[earliest] if earliest else None,
+            "earliest_pin": earliest,
+            "macro_min": min(macro_times, default=None),
+            "macro_max": max(macro_times, default=None),
+            "worst_slew": corner_slews[worst_slew_pin] if worst_slew_pin else None,
+            "worst_slew_pin": worst_slew_pin,
+            "slew_over": over[:10],
+            "slew_over_count": len(over),
+        }
+    print(RESULT_MARK + json.dumps(result), flush=True)
+
+
+def judge(results, args):
+    for result in results:
+        mode = result["mode"]
+        limit = result["slew_limit"]
+        for corner, figures in result["corners"].items():
+            label = f"{mode} {corner}"
+            check(f"{label} sinks timed", figures["missing_count"] == 0 and figures["sinks"] > 0,
+                  f"{figures['sinks']} sinks with a propagated {CLOCK} arrival"
+                  + (f", {figures['missing_count']} without, e.g. {figures['missing'][0]}"
+                     if figures["missing_count"] else ""))
+            if not figures["sinks"]:
+                continue
+            insertion = figures["insertion"]
+            skew = insertion - figures["earliest"]
+            check(f"{label} insertion", insertion <= args.max_insertion,
+                  f"{insertion:.3f} ns at {figures['insertion_pin']}, limit {args.max_insertion:g} ns")
+            check(f"{label} skew", skew <= args.max_skew,
+                  f"{skew:.3f} ns, earliest {figures['earliest']:.3f} ns at {figures['earliest_pin']}, "
+                  f"limit {args.max_skew:g} ns")
+            if figures["macro_min"] is not None:
+                print(f"      {label} SRAM clock pins: {figures['macro_min']:.3f} to "
+                      f"{figures['macro_max']:.3f} ns", flush=True)
+            if limit is None:
+                print(f"      {label} worst clock slew {figures['worst_slew']:.3f} ns at "
+                      f"{figures['worst_slew_pin']}, the SDC sets no clock-path limit", flush=True)
+            else:
+                check(f"{label} clock slew", figures["slew_over_count"] == 0,
+                      f"worst {figures['worst_slew']:.3f} ns at {figures['worst_slew_pin']}, limit {limit:g} ns"
+                      + (f", {figures['slew_over_count']} pins over" if figures["slew_over_count"] else ""))
+
+
+def main():
+    args = parse_args()
+    if args.mode:
+        measure_mode(args)
+        return 0
+
+    # Time each mode in a session of its own
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        print("FAIL  openroad: not found", flush=True)
+        return 1
+    results = []
+    for mode in MODES:
+        command = [openroad, "-python", "-exit", "-no_splash", os.path.abspath(__file__),
+                   "--odb", args.odb, "--parasitics", args.parasitics, "--macros", args.macros,
+                   "--mode", mode]
+        if args.max_clock_slew is not None:
+            command += ["--max-clock-slew", str(args.max_clock_slew)]
+        print(f"Mode {mode}", flush=True)
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        result = None
+        for line in process.stdout:
+            if line.startswith(RESULT_MARK):
+                result = json.loads(line[len(RESULT_MARK):])
+            elif re.match(rf"{mode}: |Traceback|\s+File |\w+Error|\[ERROR", line):
+                print(f"  {line.rstrip()}", flush=True)
+        process.wait()
+        check(f"{mode} session", process.returncode == 0 and result is not None,
+              f"exit {process.returncode}" + ("" if result else ", no figures"))
+        if result:
+            results.append(result)
+
+    print("Figures", flush=True)
+    judge(results, args)
+    print(f"{'FAIL' if failures else 'PASS'}: clock tree, {len(failures)} failures", flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

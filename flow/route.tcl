@@ -1,0 +1,48 @@
+# Global route hooks
+
+# Keep a site free beside each tie cell before any legalization
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+if { ![grt::have_routes] } {
+  # Reserve track share for detailed routing
+  # The lower layers hold the cell pins and most local wires, so they keep
+  # more tracks back. Reserves of 0.45 and 0.35 on met1 and met2 left the
+  # channel two tracks short in a gcell of 18 and the gaps beside the macro
+  # columns short of vertical tracks, so the router crossed the macros.
+  set_global_routing_layer_adjustment met1 0.3
+  set_global_routing_layer_adjustment met2 0.2
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+
+  # Route the clock nets at default width and spacing
+  # With overflow, the router drops the rule of three clock nets after each
+  # round of its overflow iterations and starts the round again, which did
+  # not end within the hour.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+} else {
+  # Repair antennas with margin
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+  write_guides $::env(RESULTS_DIR)/route.guide
+
+  # Report overflow and slack at both corners
+  estimate_parasitics -global_routing
+  set report [open $::env(REPORTS_DIR)/5_1_grt_summary.rpt w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set line [format "Global route: %s corner %s WNS %.3f ns, TNS %.3f ns" $corner \
+        [expr {$side eq "max" ? "setup" : "hold"}] [sta::worst_slack -$side -corner $corner] \
+        [sta::total_negative_slack -$side -corner $corner]]
+      puts $line
+      puts $report $line
+    }
+  }
+  close $report
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+    -digits 3 > $::env(REPORTS_DIR)/5_1_grt_slow.rpt
+}

@@ -14,8 +14,10 @@ records. An APB slave on a 25 MHz clock gives control and readout.
 The picture is the placed block of run "place 2" (commit 21a88a7): macros in
 two rows along the north edge, logic in the south band and the east strip.
 
-**The block is not signed off.** It has been taken through placement; the
-clock tree, routing, GDS and the full `signoff` run are open.
+**The block is not signed off.** It has been taken through placement. A
+first clock tree missed the insertion and skew limits and a first global
+route overflowed (runs/cts_grt_1.rst); routing, GDS and the full `signoff`
+run are open.
 
 ## Targets
 
@@ -26,8 +28,8 @@ Figures name the run (see runs/runs.rst) and the commit they come from.
 | throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | signoff bench, 60d6a09 |
 | decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | signoff bench, 60d6a09; model/check_model.py, 5f8177c |
 | core_clk setup, slow corner with OCV | 12.8 ns, 0.38 ns uncertainty | placed WNS -0.034 ns, TNS -0.065 ns (ideal clocks) | place 2, 21a88a7 |
-| hold, fast corner | 0.05 ns uncertainty | not measured (no clock tree) | open |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | not measured (no clock tree) | open |
+| hold, fast corner | 0.05 ns uncertainty | +0.032 ns after the tree (placement parasitics) | cts 1, 21a88a7 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | 5.554 ns and 0.985 ns at the slow corner, missed | cts 1, 21a88a7 |
 | port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; `signoff --early` sdc and constrained pass | early, 9c0050e |
 | starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.599 (core 2,779.78 x 1,738.08 um) | place 2, 21a88a7 |
 | static IR drop | at most 3% per rail | not measured (grid built, drop not analysed) | open |
@@ -44,8 +46,10 @@ the full RTL, the testbench (twelve runs, bit-exact against the model), the
 constraints for `func` and `shift`, scan insertion and stitching, and the
 flow through placement with its floorplan check.
 
-Open: the clock tree and its insertion and skew check, timing repair after
-the tree, routing, GDS, the full `signoff` run and `make signoff`, the scan
+Open: a clock tree within 3.5 ns insertion and 0.6 ns skew (the first
+reached 5.55 ns and 0.99 ns), a placement that keeps the channel to the
+traceback logic so that global routing has no overflow (13,366 in the first
+trial), detailed routing, GDS, the full `signoff` run and `make signoff`, the scan
 shift simulation, the four-state simulation after reset, IR drop, and RTL
 freeze. The cell count is 2.9 times the planned estimate. Five mutants
 survive the default draw; each is explained in runs/mutants.rst.
@@ -68,6 +72,8 @@ placed database. A run from a fresh clone with an empty HOME took 31 minutes on 
 | `make place` | macro set, synthesis, floorplan, power grid and placement, with a picture |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff --early` on the placed database |
+| `make check-clock-tree` | clock tree, then insertion, skew and clock slew at both corners and modes |
+| `make grt` | global routing with the congestion picture |
 
 Builds go to build/, which is best made a link to a scratch folder. Nothing
 under build/ is committed.
