@@ -21,10 +21,12 @@ module cpmd_correlator
   logic term_second;
   logic term_k5;
   logic [1:0] term_select;
-  logic signed [TERM_WIDTH-1:0] fine_re [8];
-  logic signed [TERM_WIDTH-1:0] fine_im [8];
+  logic [8*TERM_WIDTH-1:0] fine_re;
+  logic [8*TERM_WIDTH-1:0] fine_im;
 
   // Rotate the sample by the eight fine angles
+  // The rotations are packed vectors, since synthesis splits an unpacked
+  // register array into words of its own choosing and renames the flops.
   cpmd_clock_gate u_fine_gate (
     .clk(clk),
     .enable(dt_valid),
@@ -34,8 +36,8 @@ module cpmd_correlator
 
   for (genvar angle = 0; angle < 8; angle++) begin : g_angle
     always_ff @(posedge fine_clk) begin
-      fine_re[angle] <= rot_fine_re(dt_i, dt_q, angle);
-      fine_im[angle] <= rot_fine_im(dt_i, dt_q, angle);
+      fine_re[TERM_WIDTH*angle +: TERM_WIDTH] <= rot_fine_re(dt_i, dt_q, angle);
+      fine_im[TERM_WIDTH*angle +: TERM_WIDTH] <= rot_fine_im(dt_i, dt_q, angle);
     end
   end
 
@@ -80,8 +82,10 @@ module cpmd_correlator
       localparam int FINE = P % 8;
       localparam int QUARTER = P / 8;
 
-      assign re_option[option] = QUARTER % 2 == 1 ? fine_im[FINE] : fine_re[FINE];
-      assign im_option[option] = QUARTER % 2 == 1 ? fine_re[FINE] : fine_im[FINE];
+      assign re_option[option] = QUARTER % 2 == 1 ? fine_im[TERM_WIDTH*FINE +: TERM_WIDTH]
+                                                  : fine_re[TERM_WIDTH*FINE +: TERM_WIDTH];
+      assign im_option[option] = QUARTER % 2 == 1 ? fine_re[TERM_WIDTH*FINE +: TERM_WIDTH]
+                                                  : fine_im[TERM_WIDTH*FINE +: TERM_WIDTH];
       assign re_negate[option] = QUARTER >= 2;
       assign im_negate[option] = QUARTER == 1 || QUARTER == 2;
     end

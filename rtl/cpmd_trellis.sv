@@ -126,12 +126,14 @@ module cpmd_trellis
   );
 
   // Find the best state, one tree level a cycle
+  // Node metrics and states are packed vectors, so that the flops keep the
+  // names of the RTL through synthesis.
   for (genvar level = 1; level <= 4; level++) begin : g_level
     localparam int NODES = STATES >> level;
     logic level_clk;
     logic level_enable;
-    logic [METRIC_WIDTH-1:0] node_metric [NODES];
-    logic [level-1:0] node_state [NODES];
+    logic [NODES*METRIC_WIDTH-1:0] node_metric;
+    logic [NODES*level-1:0] node_state;
 
     if (level == 1) begin : g_first
       assign level_enable = decision_valid;
@@ -146,7 +148,7 @@ module cpmd_trellis
         assign upper_wins = metric_above(upper, lower);
 
         always_ff @(posedge level_clk) begin
-          node_metric[node] <= upper_wins ? upper : lower;
+          node_metric[METRIC_WIDTH*node +: METRIC_WIDTH] <= upper_wins ? upper : lower;
           node_state[node] <= upper_wins;
         end
       end
@@ -158,14 +160,15 @@ module cpmd_trellis
         logic [METRIC_WIDTH-1:0] upper;
         logic upper_wins;
 
-        assign lower = g_level[level-1].node_metric[2*node];
-        assign upper = g_level[level-1].node_metric[2*node+1];
+        assign lower = g_level[level-1].node_metric[METRIC_WIDTH*(2*node) +: METRIC_WIDTH];
+        assign upper = g_level[level-1].node_metric[METRIC_WIDTH*(2*node+1) +: METRIC_WIDTH];
         assign upper_wins = metric_above(upper, lower);
 
         always_ff @(posedge level_clk) begin
-          node_metric[node] <= upper_wins ? upper : lower;
-          node_state[node] <= upper_wins ? {1'b1, g_level[level-1].node_state[2*node+1]}
-                                         : {1'b0, g_level[level-1].node_state[2*node]};
+          node_metric[METRIC_WIDTH*node +: METRIC_WIDTH] <= upper_wins ? upper : lower;
+          node_state[level*node +: level] <= upper_wins
+            ? {1'b1, g_level[level-1].node_state[(level-1)*(2*node+1) +: level-1]}
+            : {1'b0, g_level[level-1].node_state[(level-1)*(2*node) +: level-1]};
         end
       end
     end
@@ -178,7 +181,7 @@ module cpmd_trellis
     );
   end
 
-  assign best_state = g_level[4].node_state[0];
-  assign best_metric = g_level[4].node_metric[0];
+  assign best_state = g_level[4].node_state;
+  assign best_metric = g_level[4].node_metric;
 
 endmodule
