@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all macros synth floorplan place check-floorplan cts check-clock-tree grt check-clock-tree-routed \
 	route final gds clean \
-	model cases check-cases bench bench-lanes64 early ci
+	model cases check-cases bench bench-lanes64 early ci reset-x scan-shift check-clock-tree-final signoff
 
 all: place check-floorplan
 
@@ -77,6 +77,29 @@ final: route
 
 gds: final
 	$(ORFS) $(RESULTS_DIR)/6_final.gds
+	$(MAKE) --no-print-directory $(BUILD_DIR)/6_final.png
+
+# Routed layout picture
+$(BUILD_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb flow/layout_picture.py
+	openroad -exit -no_splash -no_init -threads 4 /dev/stdin <<< 'read_db $(RESULTS_DIR)/6_final.odb; write_def $(BUILD_DIR)/6_final.def'
+	$(PYTHON_EXE) flow/layout_picture.py --def $(BUILD_DIR)/6_final.def --out $@
+
+check-clock-tree-final: gds
+	openroad -python -exit -no_splash flow/check_clock_tree.py --odb $(RESULTS_DIR)/6_final.odb \
+		--spef $(RESULTS_DIR)/6_final.spef
+
+# Scan shift through every chain of the final netlist
+scan-shift: gds
+	python3 flow/scan_shift_sim.py --odb $(RESULTS_DIR)/6_final.odb \
+		--chains $(RESULTS_DIR)/scan_chains.txt --out $(BUILD_DIR)/scan_shift
+
+# Four-state simulation after reset
+reset-x:
+	python3 tb/run_reset_x.py --out $(BUILD_DIR)/reset_x
+
+# Everything from a clean checkout, then the sign-off command
+signoff: check-cases check-floorplan check-clock-tree-final scan-shift reset-x
+	signoff run signoff/cpmd.toml -j 8
 
 clean:
 	rm -rf $(BUILD_DIR)/flow $(BUILD_DIR)/macros

@@ -103,6 +103,109 @@ proc trunk_buffer {name x y input_net} {
   return $output_net
 }
 
+# Split wide clock gates into local copies
+# One gate per enable spreads its registers over up to 0.97 x 0.6 mm (a
+# correlator's 384 flops), so that the tree behind the gate took 1.1 to
+# 1.5 ns at the slow corner on top of the gate. Each gate whose registers
+# are more than a cluster, or wider than a cluster's diameter, gets a copy
+# for each cluster of its registers, split by halves along the longer side
+# and placed at the cluster's centre. The copies share the gate's clock,
+# enable and test enable, so they are the same function; the tree then
+# reaches each copy like a register, and each copy drives a short local
+# net.
+proc split_sinks {sinks size diameter} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && max($width, $height) <= $diameter} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
+    [split_sinks [lrange $sorted $half end] $size $diameter]]
+}
+
+proc split_clock_gates {size diameter} {
+  global block dbu
+  set copies 0
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *dlclkp* [$master getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+      }
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set clusters [split_sinks $sinks $size $diameter]
+    set first 1
+    foreach cluster $clusters {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $cluster {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set x [expr {round($sum_x / [llength $cluster] * $dbu) - [$master getWidth] / 2}]
+      set y [expr {round($sum_y / [llength $cluster] * $dbu)}]
+      if {$first} {
+        $inst setLocation $x $y
+        set first 0
+        continue
+      }
+      set copy [odb::dbInst_create $block $master clock_gate_copy_$copies]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "GCLK"} {
+          continue
+        }
+        if {[$iterm getNet] ne "NULL"} {
+          [$copy findITerm [$mterm getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block clock_gate_copy_$copies]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    if {[llength $clusters] > 1} {
+      incr split
+    }
+  }
+  puts "Clock trunk: $split clock gates split, $copies copies"
+}
+split_clock_gates $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)
+
 # Sort the core clock loads by region and kind
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
@@ -116,7 +219,12 @@ foreach iterm [$port_net getITerms] {
   }
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set kind [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+  set kind registers
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    set kind gates
+  } elseif {[[$inst getMaster] isBlock]} {
+    set kind macros
+  }
   dict lappend groups "[clock_region $x $y] $kind" $iterm
 }
 
@@ -144,8 +252,9 @@ dict set nets south_east [trunk_buffer south_east [expr {$core_lx + 3 * $south_w
   [dict get $nets south_repeater]]
 
 # Hang the taps on the trunk
-# A region's clock gates hang on their tap directly, since a tree there
-# would add two levels ahead of the gate and of the tree behind it.
+# Each region has one tap for its clock gates and one for its free
+# registers, and the tree builder makes a tree below each, so that the
+# balancing below can delay the free registers by the gate's delay.
 set feeds {channel_0 channel channel_1 channel channel_2 channel_east channel_3 channel_east
   east_0_0 east east_0_1 east east_1_0 east east_1_1 east
   south_0_0 south_west south_0_1 south_west south_1_0 south_west south_1_1 south_west
@@ -153,45 +262,38 @@ set feeds {channel_0 channel channel_1 channel channel_2 channel_east channel_3 
 set tap_nets {}
 foreach region $regions {
   lassign $region name x y
-  foreach kind {gates registers} {
+  foreach kind {gates registers macros} {
     if {![dict exists $groups "$name $kind"]} {
       continue
     }
     set loads [dict get $groups "$name $kind"]
-    set offset [expr {$kind eq "gates" ? 0 : 6}]
+    set offset [dict get {gates 0 registers 6 macros 12} $kind]
     set net [trunk_buffer ${name}_$kind $x [expr {$y + $offset}] [dict get $nets [dict get $feeds $name]]]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $net
     }
-    if {$kind eq "registers"} {
-      lappend tap_nets [$net getName]
-    }
+    lappend tap_nets [$net getName]
     puts [format "Clock trunk: tap %s %s, %d loads at (%.0f, %.0f)" $name $kind [llength $loads] $x $y]
   }
 }
 
-# Build the trees below the taps and the clock gates
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      lappend gated_nets [$net getName]
-    }
-  }
-}
+# Build the trees below the taps
+# The copies of each clock gate drive their registers directly, since a
+# tree of its own behind a gate of at most a cluster took two more levels
+# (0.48 ns at the slow corner) for a few registers.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [concat $tap_nets $gated_nets] " "]]
-puts "Clock trunk: [llength $tap_nets] taps, [llength $gated_nets] gated nets"
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tap_nets " "]]
+puts "Clock trunk: [llength $tap_nets] taps"
 
 # Balance the taps and the clock gates after the tree is built
 # The tree builder balances no net listed in -clk_nets against another, so
-# a gated register would see the gate and its tree on top of what a free
-# one sees. Delay each register tap and each clock gate whose registers
-# arrive early, by a chain of buffers ahead of its clock input, until all
-# come within a step of the latest at the slow corner.
+# a gated register would see the gate on top of what a free one sees, and
+# the SRAMs' short branches would arrive early. Delay each register or
+# macro tap and each clock gate whose sinks arrive early, by a chain of
+# buffers ahead of its clock input, until all come within a step of the
+# latest at the slow corner.
 proc balance_clock_tree {{step 0.2} {buffer_cell sky130_fd_sc_hd__clkbuf_2}} {
   set block [ord::get_db_block]
   set clock [sta::find_clock core_clk]
@@ -199,7 +301,13 @@ proc balance_clock_tree {{step 0.2} {buffer_cell sky130_fd_sc_hd__clkbuf_2}} {
 
   # Find the latest arrival below each tap and gate
   set latest [dict create]
-  foreach pin [all_registers -clock core_clk -clock_pins] {
+  set pins [all_registers -clock core_clk -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [sta::find_pin [$inst getName]/clk0]
+    }
+  }
+  foreach pin $pins {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL"} {
       continue
@@ -214,7 +322,7 @@ proc balance_clock_tree {{step 0.2} {buffer_cell sky130_fd_sc_hd__clkbuf_2}} {
       set master [[$inst getMaster] getName]
       if {[string match *dlclkp* $master]} {
         set point [$inst getName]/CLK
-      } elseif {[string match clock_trunk_*_registers [$inst getName]]} {
+      } elseif {[regexp {^clock_trunk_.*_(registers|macros)$} [$inst getName]]} {
         set point [$inst getName]/A
       } elseif {[$inst findITerm A] ne "NULL" && [[$inst findITerm A] getNet] ne "NULL"} {
         set net [[$inst findITerm A] getNet]

@@ -22,7 +22,7 @@ export WORK_HOME = $(BUILD_DIR)/flow
 export CPMD_TEST_PORTS_FREE = 1
 
 # Threads and seed
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 1
 
 # Macros
@@ -75,12 +75,19 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY = 0.55
+# Routability mode saw the macros' blocked layers as congestion, inflated
+# the cells by 150% with the channel region in place and diverged
+# (GPL-0307), so congestion is judged at global route instead.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Scan chains are stitched by location after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# The channel region made by flow/floorplan.tcl is removed after global
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channel_release.tcl
 
 # Placement hooks
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fanout_tree.tcl
@@ -114,6 +121,14 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Detailed routing
+# Each round of antenna repair after detailed routing reruns the router, so
+# the diodes go in at global route (flow/route.tcl) and one round is left
+# here for what the detailed wires add. Iterations are bounded so that a
+# run that does not converge still writes its database and DRC report.
+export DETAILED_ROUTE_END_ITERATION = 24
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and
 # the settings above are added by a stamp per stage, which holds their
@@ -128,7 +143,7 @@ floorplan_inputs = $(POST_FLOORPLAN_TCL) $(POST_MACRO_PLACE_TCL) $(ADDITIONAL_LE
 floorplan_settings = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_GAP MACRO_CHANNEL \
 	MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 pdn_inputs = $(PDN_TCL)
-place_inputs = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) \
+place_inputs = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) \
 	$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN NUM_CORES
 cts_inputs = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CPMD_FUNC_SDC)
@@ -136,6 +151,8 @@ cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_
 	HOLD_SLACK_MARGIN MACRO_HALO NUM_CORES
 grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS NUM_CORES
+route_inputs = $(POST_GLOBAL_ROUTE_TCL)
+route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)
@@ -150,3 +167,4 @@ $(STAGE_DIR)/2_4_floorplan_pdn.odb: $(STAMP_DIR)/pdn.stamp
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(STAMP_DIR)/place.stamp
 $(STAGE_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts.stamp
 $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.stamp
+$(STAGE_DIR)/5_2_route.odb: $(STAMP_DIR)/route.stamp

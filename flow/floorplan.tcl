@@ -124,15 +124,62 @@ if {[llength [lsort -unique $placed]] != 8} {
 set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 
-# Leave the gaps beside the macro rows to the clock trunk and the wires
-# that leave the channel. Logic placed there overflows global routing at
-# the channel's mouths; buffers may still be legalized into them.
-set x $core_lx
-foreach column $columns {
-  create_blockage -soft -region [list $x $lower_y [expr {$x + $gap}] [expr {$lower_y + $macro_height}]]
-  create_blockage -soft -region [list $x $top_y [expr {$x + $gap}] [expr {$top_y + $macro_height}]]
-  set x [expr {$x + $gap + $macro_width}]
+# Clear the rows from the gaps beside the macro columns
+# The gap west of each column carries the west-edge pins, the clock trunk
+# and the wires between the channel and the south band. Logic placed there
+# overflowed global routing at the channel's mouths, so the gaps keep no
+# rows. Rows of the channel and of the strip east of the macros stay.
+set band_bottom [expr {$lower_y - $halo}]
+set band_top [expr {$top_y + $macro_height + $halo}]
+set channel_bottom [expr {$lower_y + $macro_height + $halo}]
+set channel_top [expr {$top_y - $halo}]
+set east_edge [expr {$x - $gap + $halo}]
+set cleared 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_lx [expr {[$box xMin] / double($dbu)}]
+  set row_ux [expr {[$box xMax] / double($dbu)}]
+  set row_ly [expr {[$box yMin] / double($dbu)}]
+  set row_uy [expr {[$box yMax] / double($dbu)}]
+  if {$row_uy <= $band_bottom || $row_ly >= $band_top || $row_lx >= $east_edge} {
+    continue
+  }
+  if {$row_ly >= $channel_bottom - $grid && $row_uy <= $channel_top + $grid} {
+    continue
+  }
+  odb::dbRow_destroy $row
+  incr cleared
 }
+puts "Floorplan: $cleared row segments cleared from the gaps"
+
+# Keep the channel to the units that own the macros
+# The survivor unit (ring control, bank select, traceback) and the history
+# unit (snapshot and quality records) drive every macro pin. Anything else
+# in the channel reaches the south band through the gaps between the
+# columns, which overflowed global routing there. An exclusive region holds
+# these two units in the channel and everything else out during global
+# placement; flow/scan_replace.tcl keeps the swapped flops in it, and
+# flow/channel_release.tcl removes it afterwards, so that repair and clock
+# buffers legalize where their nets are.
+set channel_box [list $core_lx $channel_bottom [expr {$x - $gap}] $channel_top]
+set region [odb::dbRegion_create $block channel_units]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}[lmap value $channel_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region channel_units]
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_(survivor|history)[./]} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  utl::error FLW 907 "No survivor or history cell found for the channel region."
+}
+puts [format "Floorplan: channel region (%.2f %.2f %.2f %.2f) holds %d cells" {*}$channel_box $members]
 
 # Assign the pins to edges
 set south_band [expr {$lower_y - $halo}]

@@ -43,9 +43,13 @@ foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
   set location [$inst getLocation]
   set orient [$inst getOrient]
+  set group [$inst getGroup]
 
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if { $group != "NULL" } {
+    $group addInst $scan_inst
+  }
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }

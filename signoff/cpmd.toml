@@ -3,10 +3,15 @@
 include = "signoff/cpmd.limits.toml"
 design = "design.json"
 
+# the flow's results; -D results=... -D final=3_place judges an earlier stage
+[vars]
+results = "build/flow/results/sky130hd/cpmd/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/sky130hd/cpmd/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/cpmd/base/6_final.odb"
-gds = "build/flow/results/sky130hd/cpmd/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
 
 # modes
 [[mode]]
