@@ -204,7 +204,7 @@ proc split_clock_gates {size diameter} {
   }
   puts "Clock trunk: $split clock gates split, $copies copies"
 }
-split_clock_gates $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)
+split_clock_gates $::env(CPMD_GATE_SPLIT_SIZE) $::env(CPMD_GATE_SPLIT_DIAMETER)
 
 # Sort the core clock loads by region and kind
 set port [$block findBTerm core_clk]
@@ -246,10 +246,8 @@ dict set nets east_repeater [trunk_buffer east_repeater [expr {($root_x + $east_
   [expr {($port_y + $channel_y) / 2}] [dict get $nets east_root]]
 dict set nets east [trunk_buffer east $east_x $channel_y [dict get $nets east_repeater]]
 dict set nets south_west [trunk_buffer south_west [expr {$core_lx + $south_width}] $south_y [dict get $nets south]]
-dict set nets south_repeater [trunk_buffer south_repeater [expr {$core_lx + 1.5 * $south_width}] \
-  [expr {($core_ly + $south_y) / 2}] [dict get $nets southeast]]
 dict set nets south_east [trunk_buffer south_east [expr {$core_lx + 3 * $south_width}] $south_y \
-  [dict get $nets south_repeater]]
+  [dict get $nets southeast]]
 
 # Hang the taps on the trunk
 # Each region has one tap for its clock gates and one for its free

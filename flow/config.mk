@@ -108,6 +108,10 @@ export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 150
 export HOLD_SLACK_MARGIN = 0.05
+# Clock gates are copied for each group of at most this many registers
+# within this diameter (um), and each copy drives its group directly.
+export CPMD_GATE_SPLIT_SIZE = 40
+export CPMD_GATE_SPLIT_DIAMETER = 150
 
 # Global routing
 # Congestion is allowed, so that a run with overflow still reports its
@@ -148,6 +152,7 @@ place_inputs = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_G
 place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN NUM_CORES
 cts_inputs = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CPMD_FUNC_SDC)
 cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+	CPMD_GATE_SPLIT_SIZE CPMD_GATE_SPLIT_DIAMETER \
 	HOLD_SLACK_MARGIN MACRO_HALO NUM_CORES
 grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS NUM_CORES

@@ -71,6 +71,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--report", help="global-route congestion report, for a grid without usage")
+    parser.add_argument("--pitch", type=float, default=6.9, help="gcell pitch (um) when the database has no grid")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -79,11 +80,19 @@ def main():
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     grid = block.getGCellGrid()
-    if grid is None:
+    if grid is None and not args.report:
         print(f"congestion_picture: {args.odb} has no global-route grid", flush=True)
         return 1
-    xs = list(grid.getGridX())
-    ys = list(grid.getGridY())
+    if grid is None:
+        # A failed route writes no database: draw the report on a grid of
+        # the router's pitch over the die
+        die = block.getDieArea()
+        pitch = round(args.pitch * block.getDbUnitsPerMicron())
+        xs = list(range(die.xMin(), die.xMax(), pitch))
+        ys = list(range(die.yMin(), die.yMax(), pitch))
+    else:
+        xs = list(grid.getGridX())
+        ys = list(grid.getGridY())
     tech = db.getTech()
     layers = [tech.findLayer(name) for name in LAYERS]
     print(f"congestion_picture: {len(xs)} x {len(ys)} gcells, layers {', '.join(LAYERS)}", flush=True)
@@ -92,7 +101,7 @@ def main():
     worst = [[0.0] * len(xs) for _ in ys]
     overflow = {name: 0 for name in LAYERS}
     counted = 0
-    for row in range(len(ys)):
+    for row in range(len(ys) if grid is not None else 0):
         for column in range(len(xs)):
             total_capacity = 0
             total_usage = 0
