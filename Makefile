@@ -130,5 +130,5 @@ early: place
 	signoff run signoff/cpmd.toml --early $(RESULTS_DIR)/3_place.odb -j 4
 
 # Continuous integration
-ci: check-cases bench bench-lanes64 check-floorplan early
+ci: check-cases bench bench-lanes64 reset-x check-floorplan early
 

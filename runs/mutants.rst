@@ -35,6 +35,17 @@ at 1 in the survivor                    half, which shifts them out before the c
 ``apb_pready`` logic (``--seed 1``)
 ======================================  ==============================================================
 
+After the fine rotations and tree metrics became packed vectors (commit
+1bfbe8d), the default draw changed: 27 of 30 (90%) and 17 of 20 in control
+(85%), against bars of 85% and 70%. The survivors are ``u_apb.waiting``,
+``u_correlator_2.term_valid`` and ``u_output.finished`` never reset and
+``read_active && read_output`` stuck at 1, as above, and two new ones in the
+modulo compare of the ACS: bit 12 of 14 of state 13's ``candidate[42]``
+stuck at 0 at the A input of ``x_low < y_low``, and bit 6 of state 12's
+``lower_metric`` stuck at 1 at the B input of the same compare. These two
+have not been analysed or traced, and no test has been added for them yet;
+they are open.
+
 Not covered by any run: shift mode, a CLEAR in the same cycle as a counter event, a memory read timed to meet a
 write, an INDEX_PHASE write within 12 ``pclk`` cycles of a block end, counter
 wrap, and unknown values (Verilator is two-state).

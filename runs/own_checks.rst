@@ -17,6 +17,10 @@ model/check_model.py       de-tilt off, swapped index tables, a two-cycle       
                                                                                spread 6,066, range bounds broken)
 tb/run_bench.py            a parse of the last line that kept the simulator's  0 of 12 runs passed, exit 1
                            closing report
+tb/run_reset_x.py          ``RESET_X_SKIP_APB_RESET`` defined, so that          exit 1, ``apb_pready=x`` and ``apb_pslverr=x``
+                           ``presetn`` is never asserted                       at 6.4 ns, four unknown outputs
+flow/scan_shift_sim.py     a chain file with one flop of chain 3 removed       exit 1, chain 3: 910 cells against 909
+                                                                               recorded, 523 bits wrong, best fit 910
 =========================  ==================================================  ==============================================
 
 The placement database for the first row was written by a short script in a

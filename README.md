@@ -13,11 +13,13 @@ records. An APB slave on a 25 MHz clock gives control and readout.
 
 The picture is the placed block of run "place 2" (commit 21a88a7): macros in
 two rows along the north edge, logic in the south band and the east strip.
+The current placement, with the channel kept to the survivor and history
+units, is in runs/place_cts_grt_4.rst.
 
-**The block is not signed off.** It has been taken through placement. A
-first clock tree missed the insertion and skew limits and a first global
-route overflowed (runs/cts_grt_1.rst); routing, GDS and the full `signoff`
-run are open.
+**The block is not signed off.** It has been taken through placement, the
+clock tree and global routing. Global routing still overflows (3,882 in run
+"grt 4", all of it round macro column 2), so detailed routing, GDS and the
+full `signoff` run have not been started (runs/place_cts_grt_4.rst).
 
 ## Targets
 
@@ -25,43 +27,54 @@ Figures name the run (see runs/runs.rst) and the commit they come from.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | signoff bench, 60d6a09 |
-| decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | signoff bench, 60d6a09; model/check_model.py, 5f8177c |
-| core_clk setup, slow corner with OCV | 12.8 ns, 0.38 ns uncertainty | placed WNS -0.034 ns, TNS -0.065 ns (ideal clocks) | place 2, 21a88a7 |
-| hold, fast corner | 0.05 ns uncertainty | +0.032 ns after the tree (placement parasitics) | cts 1, 21a88a7 |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | 5.554 ns and 0.985 ns at the slow corner, missed | cts 1, 21a88a7 |
+| throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | signoff bench, 1bfbe8d |
+| decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | signoff bench, 1bfbe8d; model/check_model.py, 5f8177c |
+| core_clk setup, slow corner with OCV | 12.8 ns, 0.38 ns uncertainty | WNS -1.136 ns, TNS -77.0 ns after the tree and repair (placement parasitics), missed; the first placement reached -0.034 ns | cts 4, 4c39330; place 2, 21a88a7 |
+| hold, fast corner | 0.05 ns uncertainty | +0.016 ns after the tree (placement parasitics) | cts 4, 4c39330 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | insertion 4.659 ns at the slow corner, missed after three designs; skew 0.324 ns slow, 0.179 ns fast | cts 4, 4c39330 |
+| global routing | no overflow | 3,882, missed | grt 4, 4c39330 |
 | port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; `signoff --early` sdc and constrained pass | early, 9c0050e |
-| starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.599 (core 2,779.78 x 1,738.08 um) | place 2, 21a88a7 |
+| starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.597 (core 2,776.56 x 1,738.08 um) | place 4, 4c39330 |
 | static IR drop | at most 3% per rail | not measured (grid built, drop not analysed) | open |
-| scan | eight chains, clock gating | eight chains of 909 to 910 flops, 134 clock gates | place 2, 21a88a7 |
-| macros | eight 256x32 | eight, 1,525,700 um2 | place 2, 21a88a7 |
-| size | about 37,000 cells (estimate) | 105,825 cells at `BM_LANES` = 32; the gap is in runs/synth_lanes.rst | synth, 21a88a7 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches; 28 of 30 and 17 of 20 | signoff coverage, 57c6ac1; mutants, 60d6a09 |
+| scan | eight chains, clock gating | eight chains of 909 to 910 flops, 7,278 scan flops; a shift through every chain passes in simulation on a placed database (flow/scan_shift_sim.py) | place 4, 4c39330 |
+| macros | eight 256x32 | eight, 1,525,700 um2 | place 4, 4c39330 |
+| size | about 37,000 cells (estimate) | 105,191 cells at `BM_LANES` = 32; the gap is in runs/synth_lanes.rst | synth, 1bfbe8d |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches; 27 of 30 and 17 of 20 | signoff coverage and mutants, 1bfbe8d |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst) and interface (doc/interface.rst),
 the design review (doc/design_review.rst), the bit-exact reference model,
 the full RTL, the testbench (twelve runs, bit-exact against the model), the
-constraints for `func` and `shift`, scan insertion and stitching, and the
-flow through placement with its floorplan check.
+constraints for `func` and `shift`, scan insertion and stitching, the flow
+through placement with its floorplan check, the designed clock trunk with
+skew inside 0.6 ns, the four-state simulation after reset
+(tb/run_reset_x.py, RTL in Icarus, no unknown control output) and the scan
+shift simulation (flow/scan_shift_sim.py).
 
-Open: a clock tree within 3.5 ns insertion and 0.6 ns skew (the first
-reached 5.55 ns and 0.99 ns), a placement that keeps the channel to the
-traceback logic so that global routing has no overflow (13,366 in the first
-trial), detailed routing, GDS, the full `signoff` run and `make signoff`, the scan
-shift simulation, the four-state simulation after reset, IR drop, and RTL
-freeze. The cell count is 2.9 times the planned estimate. Five mutants
-survive the default draw; each is explained in runs/mutants.rst.
+Open: global routing without overflow (3,882, round macro column 2), the
+setup misses after the tree (-1.136 ns, from the de-tilted sample pair to
+the correlators' rotation registers), a clock insertion within 3.5 ns (best
+4.659 ns), detailed routing, antenna repair, fill, GDS, IR drop, the full
+`signoff` run with its pending list, `make signoff` on a routed design, and
+RTL freeze, which waits for the routed runs. The `rtl` comparison of
+`signoff` failed on an earlier netlist because synthesis renamed flops of
+unpacked arrays; the arrays are now packed (runs/place_cts_grt_4.rst). The
+cell count is 2.8 times the planned estimate. Six mutants survive the
+default draw; two in the ACS compare are not yet analysed
+(runs/mutants.rst).
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after checking the
 tools. It regenerates the test cases and compares them with the committed
 ones, runs `signoff` on the lock, the design, the bench, coverage and
-mutants, runs the bench at 64 lanes, takes the flow through placement, checks the placed floorplan and
+mutants, runs the bench at 64 lanes and the four-state simulation after
+reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
-placed database. A run from a fresh clone with an empty HOME took 31 minutes on four to six cores (commit 9c0050e), before the 64-lane bench runs were added (about 2 minutes more).
+placed database. A run from a fresh clone with an empty HOME took 31 minutes
+on four to six cores (commit 9c0050e); CI has not been timed since the
+placement settings changed.
 
 | command | what it does |
 |---|---|
@@ -74,6 +87,10 @@ placed database. A run from a fresh clone with an empty HOME took 31 minutes on 
 | `make early` | `signoff --early` on the placed database |
 | `make check-clock-tree` | clock tree, then insertion, skew and clock slew at both corners and modes |
 | `make grt` | global routing with the congestion picture |
+| `make gds` | detailed routing, fill, the final database, GDS and the routed picture |
+| `make reset-x` | four-state simulation after reset (Icarus) |
+| `make scan-shift` | shift through every scan chain of the final netlist (Icarus) |
+| `make signoff` | everything from a clean checkout, the project's own checks, then `signoff run` |
 
 Builds go to build/, which is best made a link to a scratch folder. Nothing
 under build/ is committed.
@@ -84,7 +101,8 @@ under build/ is committed.
   with the locked limits signoff/cpmd.limits.toml. Only its SIGNOFF PASS
   counts as signed off.
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys (read_slang).
-- Verilator 5 (the bench), KLayout (pictures), Python 3 with NumPy (model).
+- Verilator 5 (the bench), Icarus Verilog (four-state and scan shift simulations),
+  KLayout (pictures), Python 3 with NumPy (model).
 - The sky130A kit (`$PDK_ROOT`): sky130_fd_sc_hd and sky130_sram_macros.
   flow/make_macros.py makes run-time copies of the SRAM views under build/,
   without the withdrawn 512x32 shape.
