@@ -112,7 +112,8 @@ had split the unpacked arrays fine_re, fine_im and node_metric into words of
 its own width and renamed their flops, so same-named flops held other
 angles. A simulation of each correlator netlist against its RTL from 35,000
 random register states found no difference. The arrays are now packed
-vectors; the comparison has not been run again on the new netlist.
+vectors, and on the placed design of trial 4 the same run passes all five
+checks, rtl with 7 of 7 items.
 
 Not run
 -------

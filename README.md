@@ -59,7 +59,8 @@ the correlators' rotation registers), a clock insertion within 3.5 ns (best
 `signoff` run with its pending list, `make signoff` on a routed design, and
 RTL freeze, which waits for the routed runs. The `rtl` comparison of
 `signoff` failed on an earlier netlist because synthesis renamed flops of
-unpacked arrays; the arrays are now packed (runs/place_cts_grt_4.rst). The
+unpacked arrays; with the arrays packed, size, structure, crossings, equiv
+and rtl pass on the placed design of run "place 4" (runs/place_cts_grt_4.rst). The
 cell count is 2.8 times the planned estimate. Six mutants survive the
 default draw; two in the ACS compare are not yet analysed
 (runs/mutants.rst).
