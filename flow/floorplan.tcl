@@ -160,7 +160,9 @@ puts "Floorplan: $cleared row segments cleared from the gaps"
 # these two units in the channel and everything else out during global
 # placement; flow/scan_replace.tcl keeps the swapped flops in it, and
 # flow/channel_release.tcl removes it afterwards, so that repair and clock
-# buffers legalize where their nets are.
+# buffers legalize where their nets are. The 240-bit metric snapshot stays
+# out, since it loads from the ACS in the south band, and in the channel its
+# inputs crossed the lower macro of column 2.
 set channel_box [list $core_lx $channel_bottom [expr {$x - $gap}] $channel_top]
 set region [odb::dbRegion_create $block channel_units]
 $region setRegionType EXCLUSIVE
@@ -169,6 +171,9 @@ set group [odb::dbGroup_create $region channel_units]
 set members 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_history[./]snapshot\\?\[} [$inst getName]]} {
     continue
   }
   if {[regexp {^u_(survivor|history)[./]} [$inst getName]]} {

@@ -86,6 +86,42 @@ in the sample input unit to the fine rotation registers of correlator 3
 (-1.136 ns), a broadcast of 40 bits to four correlators across the south
 band with the rotation's adder in the same cycle.
 
+Trial 5 (place 5, cts 5, grt 5)
+-------------------------------
+
+The nets of the worst gcells of trial 4 were read from its route: most were
+the inputs of the history unit's 240-bit metric snapshot, whose flops the
+region had put in the channel at column 2 (x 1,300 to 1,450 um) while their
+data come from the ACS just south of the lower row, so each crossed the
+lower macro. The snapshot flops now stay out of the region (4,994 cells in
+it); nothing else changed (flow/floorplan.tcl of the commit that records
+this run).
+
+============================  =================  ==================
+figure                        trial 4            trial 5
+============================  =================  ==================
+placed WNS / TNS (slow)       -1.742 / -134.38   -1.823 / -106.82
+after tree and repair         -1.136 / -77.02    -1.210 / -64.64
+fast hold after repair        +0.016             +0.023
+insertion slow / fast (ns)    4.659 / 1.816      4.719 / 1.852
+skew slow / fast (ns)         0.324 / 0.179      0.389 / 0.209
+global-route overflow         3,882              1,596
+============================  =================  ==================
+
+::
+
+    met1  705864  322802  45.73%  3 / 1 / 489
+    met2  703539  279406  39.71%  0 / 4 / 667
+    met3  597033  219701  36.80%  3 / 1 / 359
+    met4  378006   72923  19.29%  1 / 4 / 81
+
+.. image:: images/grt_5_congestion.png
+
+What is left lies in the channel at columns 2 and 3 (580), over the lower
+macros of columns 2 and 3 (551) and in the gap west of column 3 (130): the
+survivor's count-cycle queue and read registers packed there, and their
+nets to the south band. Detailed routing was not started.
+
 Clock insertion
 ---------------
 
@@ -126,6 +162,6 @@ Next run
 --------
 
 Spread the survivor logic along the channel (a density target for the
-region, or a region per pair of ring macros), keep the ring control that
-meets the trellis's decisions at the channel's west mouth, and register
-the de-tilted sample pair once more beside each correlator.
+region, or a region per pair of ring macros, so that the count-cycle queue
+does not pack at columns 2 and 3), and register the de-tilted sample pair
+once more beside each correlator for the setup miss.

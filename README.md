@@ -17,8 +17,8 @@ The current placement, with the channel kept to the survivor and history
 units, is in runs/place_cts_grt_4.rst.
 
 **The block is not signed off.** It has been taken through placement, the
-clock tree and global routing. Global routing still overflows (3,882 in run
-"grt 4", all of it round macro column 2), so detailed routing, GDS and the
+clock tree and global routing. Global routing still overflows (1,596 in run
+"grt 5", round macro columns 2 and 3), so detailed routing, GDS and the
 full `signoff` run have not been started (runs/place_cts_grt_4.rst).
 
 ## Targets
@@ -32,7 +32,7 @@ Figures name the run (see runs/runs.rst) and the commit they come from.
 | core_clk setup, slow corner with OCV | 12.8 ns, 0.38 ns uncertainty | WNS -1.136 ns, TNS -77.0 ns after the tree and repair (placement parasitics), missed; the first placement reached -0.034 ns | cts 4, 4c39330; place 2, 21a88a7 |
 | hold, fast corner | 0.05 ns uncertainty | +0.016 ns after the tree (placement parasitics) | cts 4, 4c39330 |
 | core_clk insertion and skew | at most 3.5 ns and 0.6 ns | insertion 4.659 ns at the slow corner, missed after three designs; skew 0.324 ns slow, 0.179 ns fast | cts 4, 4c39330 |
-| global routing | no overflow | 3,882, missed | grt 4, 4c39330 |
+| global routing | no overflow | 1,596, missed (3,882 in grt 4) | grt 5, see runs/place_cts_grt_4.rst |
 | port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; `signoff --early` sdc and constrained pass | early, 9c0050e |
 | starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.597 (core 2,776.56 x 1,738.08 um) | place 4, 4c39330 |
 | static IR drop | at most 3% per rail | not measured (grid built, drop not analysed) | open |
@@ -52,7 +52,7 @@ skew inside 0.6 ns, the four-state simulation after reset
 (tb/run_reset_x.py, RTL in Icarus, no unknown control output) and the scan
 shift simulation (flow/scan_shift_sim.py).
 
-Open: global routing without overflow (3,882, round macro column 2), the
+Open: global routing without overflow (1,596, round macro columns 2 and 3), the
 setup misses after the tree (-1.136 ns, from the de-tilted sample pair to
 the correlators' rotation registers), a clock insertion within 3.5 ns (best
 4.659 ns), detailed routing, antenna repair, fill, GDS, IR drop, the full
