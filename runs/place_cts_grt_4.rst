@@ -94,8 +94,7 @@ the inputs of the history unit's 240-bit metric snapshot, whose flops the
 region had put in the channel at column 2 (x 1,300 to 1,450 um) while their
 data come from the ACS just south of the lower row, so each crossed the
 lower macro. The snapshot flops now stay out of the region (4,994 cells in
-it); nothing else changed (flow/floorplan.tcl of the commit that records
-this run).
+it); nothing else changed (commit 58b820e).
 
 ============================  =================  ==================
 figure                        trial 4            trial 5

@@ -23,9 +23,9 @@ grt 3                  see rec.  global route  --         --         --      11,
 place 4                4c39330   placement     -1.742     -134.384   --      --        --   2,713,258       place_cts_grt_4.rst
 cts 4                  4c39330   clock tree    -1.136     -77.017    +0.016  --        --   2,724,909       place_cts_grt_4.rst
 grt 4                  4c39330   global route  --         --         --      3,882     --   --              place_cts_grt_4.rst
-place 5                see rec.  placement     -1.823     -106.824   --      --        --   --              place_cts_grt_4.rst
-cts 5                  see rec.  clock tree    -1.210     -64.636    +0.023  --        --   --              place_cts_grt_4.rst
-grt 5                  see rec.  global route  --         --         --      1,596     --   --              place_cts_grt_4.rst
+place 5                58b820e   placement     -1.823     -106.824   --      --        --   --              place_cts_grt_4.rst
+cts 5                  58b820e   clock tree    -1.210     -64.636    +0.023  --        --   --              place_cts_grt_4.rst
+grt 5                  58b820e   global route  --         --         --      1,596     --   --              place_cts_grt_4.rst
 =====================  ========  ============  =========  =========  ======  ========  ===  ==============  ====================
 
 Areas count standard cells and the eight macros (1,525,700 um2). The

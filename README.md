@@ -32,7 +32,7 @@ Figures name the run (see runs/runs.rst) and the commit they come from.
 | core_clk setup, slow corner with OCV | 12.8 ns, 0.38 ns uncertainty | WNS -1.136 ns, TNS -77.0 ns after the tree and repair (placement parasitics), missed; the first placement reached -0.034 ns | cts 4, 4c39330; place 2, 21a88a7 |
 | hold, fast corner | 0.05 ns uncertainty | +0.016 ns after the tree (placement parasitics) | cts 4, 4c39330 |
 | core_clk insertion and skew | at most 3.5 ns and 0.6 ns | insertion 4.659 ns at the slow corner, missed after three designs; skew 0.324 ns slow, 0.179 ns fast | cts 4, 4c39330 |
-| global routing | no overflow | 1,596, missed (3,882 in grt 4) | grt 5, see runs/place_cts_grt_4.rst |
+| global routing | no overflow | 1,596, missed (3,882 in grt 4) | grt 5, 58b820e |
 | port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; `signoff --early` sdc and constrained pass | early, 9c0050e |
 | starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.597 (core 2,776.56 x 1,738.08 um) | place 4, 4c39330 |
 | static IR drop | at most 3% per rail | not measured (grid built, drop not analysed) | open |
