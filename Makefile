@@ -77,16 +77,17 @@ final: route
 
 gds: final
 	$(ORFS) $(RESULTS_DIR)/6_final.gds
-	$(MAKE) --no-print-directory $(BUILD_DIR)/6_final.png
+	$(MAKE) --no-print-directory $(REPORTS_DIR)/6_final.png
 
 # Routed layout picture
-$(BUILD_DIR)/6_final.png: $(RESULTS_DIR)/6_final.odb flow/layout_picture.py
-	openroad -exit -no_splash -no_init -threads 4 /dev/stdin <<< 'read_db $(RESULTS_DIR)/6_final.odb; write_def $(BUILD_DIR)/6_final.def'
-	$(PYTHON_EXE) flow/layout_picture.py --def $(BUILD_DIR)/6_final.def --out $@
+$(REPORTS_DIR)/6_final.png: $(RESULTS_DIR)/6_final.def flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd def_path=$< -rd lefs="$(PICTURE_LEFS)" \
+		-rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd style=routed \
+		-rd out=$@ -rd width=1600 -rd height=1000
 
 check-clock-tree-final: gds
 	openroad -python -exit -no_splash flow/check_clock_tree.py --odb $(RESULTS_DIR)/6_final.odb \
-		--spef $(RESULTS_DIR)/6_final.spef
+		--parasitics spef --spef $(RESULTS_DIR)/6_final.spef
 
 # Scan shift through every chain of the final netlist
 scan-shift: gds

@@ -217,7 +217,10 @@ The correlation word is 64 entries of 24 bits (1,536 bits): entry
 :math:`16u + 4t_1 + t_2`, with the real part in the low 12 bits. Each
 correlator keeps its 384-bit quarter beside the lanes that read it. Only the
 de-tilted sample (22 bits, with its sample number and :math:`k_n`) is
-broadcast to the four correlators.
+broadcast to the four correlators: the sample input sends the quarter-turned
+pair in the cycle that turns it, and each correlator registers its own copy
+at the end of that cycle, so that the wire across the south band and the
+fine rotations fall in different cycles.
 
 Each correlator handles the two samples as they arrive: sample 0 loads its
 terms into the correlation register, and sample 1 adds its terms to it. The
@@ -315,7 +318,7 @@ cycle                       event
 ==========================  ==============================================
 :math:`t_n`                 sample 1 transferred
 :math:`t_n + 1`             pairing, symbol formed; de-tilt, first half
-:math:`t_n + 2`             de-tilt, quarter turn
+:math:`t_n + 2`             de-tilt, quarter turn, broadcast
 :math:`t_n + 3`             correlator, fine rotations
 :math:`t_n + 4`             correlator, quarter turns and sum
 :math:`t_n + 5..8`          trellis step c0..c3
@@ -504,7 +507,8 @@ Clock gating
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells inside the wrapper
 ``cpmd_clock_gate``, whose test enable is ``test_mode``. Every register group
-that loads on a schedule is gated by its enable: the correlation registers
+that loads on a schedule is gated by its enable: the sample, fine-rotation
+and de-tilted sample registers (one load a sample), the correlation registers
 (two loads a symbol), the lane select, result and hold registers, the metric,
 tentative and decision registers, the snapshot register, the read registers of
 the survivor macros and the output halves.

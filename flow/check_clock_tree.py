@@ -1,7 +1,7 @@
 """Core clock tree check"""
 
 # Run as: openroad -python -exit flow/check_clock_tree.py --odb DB.odb
-#         [--parasitics placement|global_route]
+#         [--parasitics placement|global_route|spef [--spef PATH | --spef CORNER=PATH ...]]
 
 import argparse
 import json
@@ -102,7 +102,10 @@ def check(name, passed, detail):
 def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--parasitics", choices=("placement", "global_route"), default="placement")
+    parser.add_argument("--parasitics", choices=("placement", "global_route", "spef"), default="placement")
+    parser.add_argument("--spef", action="append", default=[],
+                        help="extracted parasitics with --parasitics spef: PATH for every corner, "
+                             "or CORNER=PATH once for each corner")
     parser.add_argument("--max-insertion", type=float, default=MAX_INSERTION_NS)
     parser.add_argument("--max-skew", type=float, default=MAX_SKEW_NS)
     parser.add_argument("--max-clock-slew", type=float, help="clock-path transition limit on top of the SDC's")
@@ -153,6 +156,26 @@ def trace_tree(block, port_name):
     return tree_pins, sinks
 
 
+def spef_files(args):
+    """Map each corner to its SPEF file, from PATH or CORNER=PATH arguments."""
+    if not args.spef:
+        raise RuntimeError("--parasitics spef needs --spef")
+    files = {}
+    for value in args.spef:
+        corner, _, path = value.rpartition("=")
+        for name in ([corner] if corner else list(CORNERS)):
+            if name not in CORNERS:
+                raise RuntimeError(f"unknown corner {name} in --spef {value}")
+            files[name] = path
+    missing = [corner for corner in CORNERS if corner not in files]
+    if missing:
+        raise RuntimeError(f"no SPEF for {', '.join(missing)}")
+    for path in set(files.values()):
+        if not os.path.isfile(path):
+            raise RuntimeError(f"SPEF {path} not found")
+    return files
+
+
 def measure_mode(args):
     from openroad import Design, Tech
 
@@ -186,7 +209,12 @@ def measure_mode(args):
     for name, value in ROUTING_LAYERS.items():
         os.environ.setdefault(name, value)
     design.evalTclString(f"source {{{flow_home}/platforms/sky130hd/setRC.tcl}}")
-    if args.parasitics == "global_route":
+    if args.parasitics == "spef":
+        spef = spef_files(args)
+        for corner in CORNERS:
+            print(f"{args.mode}: reading {spef[corner]} for {corner}", flush=True)
+            design.evalTclString(f"read_spef -corner {corner} {{{spef[corner]}}}")
+    elif args.parasitics == "global_route":
         if design.evalTclString("grt::have_routes") != "1":
             raise RuntimeError(f"{args.odb} holds no global routes")
         design.evalTclString("estimate_parasitics -global_routing")
@@ -287,6 +315,8 @@ def main():
         command = [openroad, "-python", "-exit", "-no_splash", os.path.abspath(__file__),
                    "--odb", args.odb, "--parasitics", args.parasitics, "--macros", args.macros,
                    "--mode", mode]
+        for value in args.spef:
+            command += ["--spef", value]
         if args.max_clock_slew is not None:
             command += ["--max-clock-slew", str(args.max_clock_slew)]
         print(f"Mode {mode}", flush=True)

@@ -62,7 +62,10 @@ export CORE_UTILIZATION = 45
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 10
 export MACRO_GAP = 60
-export MACRO_CHANNEL = 120
+# The channel holds the ring control and the traceback, and carries every
+# macro pin's wire and the clock trunk along it. At 120 um its met1 and met2
+# overflowed in global routing, so it is 150 um (at least 120 is asked).
+export MACRO_CHANNEL = 150
 export MACRO_HALO = 10
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

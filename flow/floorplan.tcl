@@ -163,6 +163,84 @@ puts "Floorplan: $cleared row segments cleared from the gaps"
 # buffers legalize where their nets are. The 240-bit metric snapshot stays
 # out, since it loads from the ACS in the south band, and in the channel its
 # inputs crossed the lower macro of column 2.
+#
+# The count-cycle queue of the survivor unit (48 entries of 12 bits) talks
+# to the macros only through the release logic: in the channel it packed at
+# column 2 and overflowed global routing there, so it stays out as well. Its
+# cells are the queue registers, their read multiplexer (the gates from the
+# registers' outputs to the next registers, which are included) and the
+# gates that drive nothing but these (the write decode).
+proc is_register {inst} {
+  return [regexp {__(s?e?df|dlx|dlr|s?dlclkp)} [[$inst getMaster] getName]]
+}
+set queue_cells [dict create]
+set front {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_survivor[./]count_stamp} [$inst getName]]} {
+    dict set queue_cells [$inst getName] 1
+    lappend front $inst
+  }
+}
+set queue_registers [dict size $queue_cells]
+if {$queue_registers == 0} {
+  utl::error FLW 908 "No count-cycle queue register found in the survivor unit."
+}
+while {[llength $front] > 0} {
+  set inst [lindex $front end]
+  set front [lrange $front 0 end-1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      set name [$other getName]
+      if {[$load isOutputSignal] || [dict exists $queue_cells $name] || [[$other getMaster] isBlock]} {
+        continue
+      }
+      dict set queue_cells $name 1
+      if {![is_register $other]} {
+        lappend front $other
+      }
+    }
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^u_survivor[./]} $name] || [dict exists $queue_cells $name]
+        || [is_register $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set loads 0
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        incr loads
+        if {![dict exists $queue_cells [[$load getInst] getName]]} {
+          incr outside
+        }
+      }
+    }
+    if {$loads > 0 && $outside == 0} {
+      dict set queue_cells $name 1
+      set grown 1
+    }
+  }
+}
+puts [format "Floorplan: count-cycle queue kept out of the channel, %d registers and %d other cells" \
+  $queue_registers [expr {[dict size $queue_cells] - $queue_registers}]]
+
 set channel_box [list $core_lx $channel_bottom [expr {$x - $gap}] $channel_top]
 set region [odb::dbRegion_create $block channel_units]
 $region setRegionType EXCLUSIVE
@@ -174,6 +252,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^u_history[./]snapshot\\?\[} [$inst getName]]} {
+    continue
+  }
+  if {[dict exists $queue_cells [$inst getName]]} {
     continue
   }
   if {[regexp {^u_(survivor|history)[./]} [$inst getName]]} {

@@ -1,7 +1,8 @@
-"""Placed layout picture"""
+"""Placed or routed layout picture"""
 
 # Run as klayout -zz -r flow/layout_picture.py with -rd def_path=, lefs=,
-# tech=, out=, width= and height=.
+# tech=, out=, width= and height=; -rd style=routed draws the signal wires
+# of met1 to met4 in place of the cell outlines.
 
 import pya
 
@@ -16,6 +17,16 @@ STYLES = [
 
 # Top-level shapes to leave out: the die outline and the power grid
 HIDDEN_AT_TOP = ("prBoundary.boundary", "met1.drawing", "met4.drawing", "met5.drawing")
+
+if globals().get("style", "placed") == "routed":
+    STYLES = [
+        ("prBoundary.boundary", 0x3050a0, 0xc0c8e0, 0),
+        ("met1.drawing", 0x2060c0, 0x2060c0, 0),
+        ("met2.drawing", 0xc02060, 0xc02060, 0),
+        ("met3.drawing", 0x20a040, 0x20a040, 0),
+        ("met4.drawing", 0xc09020, 0xc09020, 0),
+    ]
+    HIDDEN_AT_TOP = ("prBoundary.boundary", "met5.drawing")
 
 technology = pya.Technology()
 technology.load(tech)

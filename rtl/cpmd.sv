@@ -34,11 +34,11 @@ module cpmd #(
   logic ring_full;
   logic sample_phase;
   logic index_phase;
-  logic dt_valid;
-  logic dt_second;
-  logic dt_k5;
-  logic [10:0] dt_i;
-  logic [10:0] dt_q;
+  logic turn_valid;
+  logic turn_second;
+  logic turn_k5;
+  logic [10:0] turn_i;
+  logic [10:0] turn_q;
   logic symbol_formed;
   logic symbol_k5;
   logic [31:0] symbol_count;
@@ -107,6 +107,7 @@ module cpmd #(
   cpmd_sample_input u_input (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .smp_valid(smp_valid),
     .smp_i(smp_i),
     .smp_q(smp_q),
@@ -114,11 +115,11 @@ module cpmd #(
     .sample_phase(sample_phase),
     .index_phase(index_phase),
     .smp_ready(smp_ready),
-    .dt_valid(dt_valid),
-    .dt_second(dt_second),
-    .dt_k5(dt_k5),
-    .dt_i(dt_i),
-    .dt_q(dt_q),
+    .turn_valid(turn_valid),
+    .turn_second(turn_second),
+    .turn_k5(turn_k5),
+    .turn_i(turn_i),
+    .turn_q(turn_q),
     .symbol_formed(symbol_formed),
     .symbol_k5(symbol_k5),
     .symbol_count(symbol_count),
@@ -133,11 +134,11 @@ module cpmd #(
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .dt_valid(dt_valid),
-    .dt_second(dt_second),
-    .dt_k5(dt_k5),
-    .dt_i(dt_i),
-    .dt_q(dt_q),
+    .turn_valid(turn_valid),
+    .turn_second(turn_second),
+    .turn_k5(turn_k5),
+    .turn_i(turn_i),
+    .turn_q(turn_q),
     .corr_quarter(corr_word[383:0])
   );
 
@@ -147,11 +148,11 @@ module cpmd #(
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .dt_valid(dt_valid),
-    .dt_second(dt_second),
-    .dt_k5(dt_k5),
-    .dt_i(dt_i),
-    .dt_q(dt_q),
+    .turn_valid(turn_valid),
+    .turn_second(turn_second),
+    .turn_k5(turn_k5),
+    .turn_i(turn_i),
+    .turn_q(turn_q),
     .corr_quarter(corr_word[767:384])
   );
 
@@ -161,11 +162,11 @@ module cpmd #(
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .dt_valid(dt_valid),
-    .dt_second(dt_second),
-    .dt_k5(dt_k5),
-    .dt_i(dt_i),
-    .dt_q(dt_q),
+    .turn_valid(turn_valid),
+    .turn_second(turn_second),
+    .turn_k5(turn_k5),
+    .turn_i(turn_i),
+    .turn_q(turn_q),
     .corr_quarter(corr_word[1151:768])
   );
 
@@ -175,11 +176,11 @@ module cpmd #(
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .dt_valid(dt_valid),
-    .dt_second(dt_second),
-    .dt_k5(dt_k5),
-    .dt_i(dt_i),
-    .dt_q(dt_q),
+    .turn_valid(turn_valid),
+    .turn_second(turn_second),
+    .turn_k5(turn_k5),
+    .turn_i(turn_i),
+    .turn_q(turn_q),
     .corr_quarter(corr_word[1535:1152])
   );
 

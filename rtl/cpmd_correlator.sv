@@ -7,14 +7,20 @@ module cpmd_correlator
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            test_mode,
-  input  logic                            dt_valid,
-  input  logic                            dt_second,
-  input  logic                            dt_k5,
-  input  logic signed [DETILT_WIDTH-1:0]  dt_i,
-  input  logic signed [DETILT_WIDTH-1:0]  dt_q,
+  input  logic                            turn_valid,
+  input  logic                            turn_second,
+  input  logic                            turn_k5,
+  input  logic signed [DETILT_WIDTH-1:0]  turn_i,
+  input  logic signed [DETILT_WIDTH-1:0]  turn_q,
   output logic [QUARTER_WIDTH-1:0]        corr_quarter
 );
 
+  logic sample_clk;
+  logic dt_valid;
+  logic dt_second;
+  logic dt_k5;
+  logic signed [DETILT_WIDTH-1:0] dt_i;
+  logic signed [DETILT_WIDTH-1:0] dt_q;
   logic fine_clk;
   logic corr_clk;
   logic term_valid;
@@ -23,6 +29,31 @@ module cpmd_correlator
   logic [1:0] term_select;
   logic [8*TERM_WIDTH-1:0] fine_re;
   logic [8*TERM_WIDTH-1:0] fine_im;
+
+  // Register the de-tilted sample beside the correlator
+  // Each correlator keeps its own copy, so that the broadcast wire ends at a
+  // register and the fine rotations start from one close by.
+  cpmd_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(turn_valid),
+    .test_mode(test_mode),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    dt_i <= turn_i;
+    dt_q <= turn_q;
+    dt_second <= turn_second;
+    dt_k5 <= turn_k5;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dt_valid <= 1'b0;
+    end else begin
+      dt_valid <= turn_valid;
+    end
+  end
 
   // Rotate the sample by the eight fine angles
   // The rotations are packed vectors, since synthesis splits an unpacked

@@ -4,6 +4,7 @@ module cpmd_sample_input
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_mode,
   input  logic                            smp_valid,
   input  logic signed [SAMPLE_WIDTH-1:0]  smp_i,
   input  logic signed [SAMPLE_WIDTH-1:0]  smp_q,
@@ -11,11 +12,11 @@ module cpmd_sample_input
   input  logic                            sample_phase,
   input  logic                            index_phase,
   output logic                            smp_ready,
-  output logic                            dt_valid,
-  output logic                            dt_second,
-  output logic                            dt_k5,
-  output logic signed [DETILT_WIDTH-1:0]  dt_i,
-  output logic signed [DETILT_WIDTH-1:0]  dt_q,
+  output logic                            turn_valid,
+  output logic                            turn_second,
+  output logic                            turn_k5,
+  output logic signed [DETILT_WIDTH-1:0]  turn_i,
+  output logic signed [DETILT_WIDTH-1:0]  turn_q,
   output logic                            symbol_formed,
   output logic                            symbol_k5,
   output logic [31:0]                     symbol_count,
@@ -57,6 +58,8 @@ module cpmd_sample_input
     return digit[2] ? ~row : row;
   endfunction
 
+  logic sample_clk;
+  logic fine_clk;
   logic transfer;
   logic phase_changed;
   logic drop;
@@ -82,8 +85,6 @@ module cpmd_sample_input
   logic [1:0] fine_quarter;
   logic signed [DETILT_WIDTH-1:0] fine_re;
   logic signed [DETILT_WIDTH-1:0] fine_im;
-  logic signed [DETILT_WIDTH-1:0] turned_i;
-  logic signed [DETILT_WIDTH-1:0] turned_q;
 
   assign transfer = smp_valid && smp_ready;
   assign phase_changed = sample_phase != phase_seen;
@@ -155,14 +156,21 @@ module cpmd_sample_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      sample_i <= smp_i;
-      sample_q <= smp_q;
-      sample_angle <= -tilt;
-      sample_second <= pair_second;
-      sample_k5 <= current_k5;
-    end
+  // The sample and fine registers load through clock gates, since enable
+  // flops with scan are slow to their output and start the rotation late.
+  cpmd_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(keep),
+    .test_mode(test_mode),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_i <= smp_i;
+    sample_q <= smp_q;
+    sample_angle <= -tilt;
+    sample_second <= pair_second;
+    sample_k5 <= current_k5;
   end
 
   // Rotate by the fine angle with Booth-coded constants
@@ -203,53 +211,48 @@ module cpmd_sample_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      fine_re <= fine_sum_re[8 +: DETILT_WIDTH];
-      fine_im <= fine_sum_im[8 +: DETILT_WIDTH];
-      fine_quarter <= sample_angle[4:3];
-      fine_second <= sample_second;
-      fine_k5 <= sample_k5;
-    end
+  cpmd_clock_gate u_fine_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_mode(test_mode),
+    .gated_clk(fine_clk)
+  );
+
+  always_ff @(posedge fine_clk) begin
+    fine_re <= fine_sum_re[8 +: DETILT_WIDTH];
+    fine_im <= fine_sum_im[8 +: DETILT_WIDTH];
+    fine_quarter <= sample_angle[4:3];
+    fine_second <= sample_second;
+    fine_k5 <= sample_k5;
   end
 
   // Turn by the quarter
+  // The turned pair is broadcast in the same cycle and registered in each
+  // correlator, so that the wire across the south band and the correlators'
+  // fine rotations fall in different cycles.
   always_comb begin
     case (fine_quarter)
       2'd0: begin
-        turned_i = fine_re;
-        turned_q = fine_im;
+        turn_i = fine_re;
+        turn_q = fine_im;
       end
       2'd1: begin
-        turned_i = fine_im;
-        turned_q = -fine_re;
+        turn_i = fine_im;
+        turn_q = -fine_re;
       end
       2'd2: begin
-        turned_i = -fine_re;
-        turned_q = -fine_im;
+        turn_i = -fine_re;
+        turn_q = -fine_im;
       end
       default: begin
-        turned_i = -fine_im;
-        turned_q = fine_re;
+        turn_i = -fine_im;
+        turn_q = fine_re;
       end
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dt_valid <= 1'b0;
-    end else begin
-      dt_valid <= fine_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fine_valid) begin
-      dt_i <= turned_i;
-      dt_q <= turned_q;
-      dt_second <= fine_second;
-      dt_k5 <= fine_k5;
-    end
-  end
+  assign turn_valid = fine_valid;
+  assign turn_second = fine_second;
+  assign turn_k5 = fine_k5;
 
 endmodule

@@ -43,8 +43,21 @@ After the fine rotations and tree metrics became packed vectors (commit
 modulo compare of the ACS: bit 12 of 14 of state 13's ``candidate[42]``
 stuck at 0 at the A input of ``x_low < y_low``, and bit 6 of state 12's
 ``lower_metric`` stuck at 1 at the B input of the same compare. These two
-have not been analysed or traced, and no test has been added for them yet;
-they are open.
+were analysed by reasoning, not traced. Where the compare uses ``x_low <
+y_low`` the top bits differ, so the modulo difference of the two metrics is
+:math:`2^{14} + d`, with :math:`d` the difference of the low bits. Bit 12 of
+the A input stuck at 0 changes the result only for :math:`0 \le d < 4096`,
+and bit 6 of the B input stuck at 1 only for :math:`0 \le d < 64`: the
+metrics are then more than 12,288 (or 16,320) apart, and the specification
+bounds candidates of one destination at 11,656, as for the bit-8 mutant
+above. No legal stimulus reaches them, so no test was added.
+
+The draw after the de-tilted sample was registered in each correlator and the
+sample input's registers were clock-gated (commit of the trial-6 inputs) is
+the same: 27 of 30 and 17 of 20 caught, with the six survivors above;
+coverage 100% of 627 lines and 99.6% of 265 branches (the one branch left is
+the test-mode bypass of the reset synchronizer), latency 2,574 cycles and 4
+cycles a symbol.
 
 Not covered by any run: shift mode, a CLEAR in the same cycle as a counter event, a memory read timed to meet a
 write, an INDEX_PHASE write within 12 ``pclk`` cycles of a block end, counter
