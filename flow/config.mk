@@ -118,15 +118,17 @@ export CPMD_GATE_SPLIT_DIAMETER = 150
 
 # Global routing
 # Congestion is allowed, so that a run with overflow still reports its
-# timing and congestion. Repair at global route and detailed routing wait
-# for a run without overflow, since each incremental route repeats the
-# overflow iterations. The stock antenna repair gives way to the one in
+# timing and congestion and writes its guides. The overflow still fell at
+# the tenth extra iteration (466 gcells at the tenth, against 3,974 at the
+# fifth), so the router gets 50. Repair at global route is left to the
+# clock-tree step and the routed ECO, since each incremental route repeats
+# the overflow iterations. The stock antenna repair gives way to the one in
 # flow/route.tcl, which keeps a ratio margin.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
 # Each round of antenna repair after detailed routing reruns the router, so

@@ -14,6 +14,25 @@ if { ![grt::have_routes] } {
   set_global_routing_layer_adjustment met3 0.1
   set_global_routing_layer_adjustment met4 0.1
 
+  # Let the incremental routes accept the overflow that the first route left
+  # The stock step reroutes after power recovery with -end_incremental and
+  # no -allow_congestion, so a few gcells over by one track stop the stage
+  # before it writes its database and guides. With GLOBAL_ROUTE_ARGS holding
+  # -allow_congestion, the incremental routes are given it too; the first
+  # route's congestion report still lists every overflowing gcell, and the
+  # detailed router resolves them or reports them as violations.
+  if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
+      && [info commands ::cpmd_stock_global_route] eq ""} {
+    rename ::global_route ::cpmd_stock_global_route
+    proc ::global_route {args} {
+      if {[lsearch -exact $args -end_incremental] >= 0
+          && [lsearch -exact $args -allow_congestion] < 0} {
+        lappend args -allow_congestion
+      }
+      uplevel 1 [list ::cpmd_stock_global_route {*}$args]
+    }
+  }
+
   # Route the clock nets at default width and spacing
   # With overflow, the router drops the rule of three clock nets after each
   # round of its overflow iterations and starts the round again, which did
