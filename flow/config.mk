@@ -138,6 +138,17 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 24
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
+# Routed ECO
+# flow/eco.tcl repairs what setup and hold misses the routed database still
+# has, with extracted parasitics, before the final report writes it.
+# The final stage clears the flow's own repair, fill and routing variables,
+# so the script takes them under names of its own.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
+export CPMD_ECO_ROUNDS = 2
+export CPMD_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
+export CPMD_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
+
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and
 # the settings above are added by a stamp per stage, which holds their
@@ -163,6 +174,8 @@ grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS NUM_CORES
 route_inputs = $(POST_GLOBAL_ROUTE_TCL)
 route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT NUM_CORES
+final_inputs = $(PRE_FINAL_REPORT_TCL)
+final_settings = CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)
@@ -178,3 +191,4 @@ $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(STAMP_DIR)/place.stamp
 $(STAGE_DIR)/4_1_cts.odb: $(STAMP_DIR)/cts.stamp
 $(STAGE_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.stamp
 $(STAGE_DIR)/5_2_route.odb: $(STAMP_DIR)/route.stamp
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(STAMP_DIR)/final.stamp

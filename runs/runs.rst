@@ -26,6 +26,10 @@ grt 4                  4c39330   global route  --         --         --      3,8
 place 5                58b820e   placement     -1.823     -106.824   --      --        --   --              place_cts_grt_4.rst
 cts 5                  58b820e   clock tree    -1.210     -64.636    +0.023  --        --   --              place_cts_grt_4.rst
 grt 5                  58b820e   global route  --         --         --      1,596     --   --              place_cts_grt_4.rst
+place 6                cecbb38   placement     -1.041     -18.742    --      --        --   2,825,142       place_route_6.rst
+cts 6                  cecbb38   clock tree    -0.168     -1.445     +0.037  --        --   2,839,145       place_route_6.rst
+grt 6                  cecbb38   global route  --         --         --      498       --   --              place_route_6.rst
+grt 6b                 74c5e4c   global route  --         --         --      29        --   --              place_route_6.rst
 =====================  ========  ============  =========  =========  ======  ========  ===  ==============  ====================
 
 Areas count standard cells and the eight macros (1,525,700 um2). The
