@@ -144,7 +144,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The final stage clears the flow's own repair, fill and routing variables,
 # so the script takes them under names of its own.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
-export CPMD_ECO_ROUNDS = 2
+export CPMD_ECO_ROUNDS = 1
 export CPMD_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
 export CPMD_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)

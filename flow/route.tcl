@@ -44,7 +44,13 @@ if { ![grt::have_routes] } {
   }
 } else {
   # Repair antennas with margin
-  repair_antennas -iterations 5 -ratio_margin 30
+  # Each round of diodes is followed by an incremental route, which repeats
+  # the router's overflow iterations (50 by default, 15 minutes each at this
+  # size, one thread). Two rounds of two iterations each are enough here:
+  # the nets whose diodes do not suffice gain nothing from more rounds
+  # (GRT-0243), and detailed routing repairs what its wires add.
+  grt::set_congestion_iterations 2
+  repair_antennas -iterations 2 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
   write_guides $::env(RESULTS_DIR)/route.guide
