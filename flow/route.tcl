@@ -11,8 +11,10 @@ if { ![grt::have_routes] } {
   # columns short of vertical tracks, so the router crossed the macros.
   set_global_routing_layer_adjustment met1 0.3
   set_global_routing_layer_adjustment met2 0.2
-  set_global_routing_layer_adjustment met3 0.1
-  set_global_routing_layer_adjustment met4 0.1
+  # On met3 and met4 a reserve of 0.1 left three gcells beside the ACS over
+  # by one track after 50 iterations; 0.05 gives them that track.
+  set_global_routing_layer_adjustment met3 0.05
+  set_global_routing_layer_adjustment met4 0.05
 
   # Let the incremental routes accept the overflow that the first route left
   # The stock step reroutes after power recovery with -end_incremental and
@@ -49,8 +51,22 @@ if { ![grt::have_routes] } {
   # size, one thread). Two rounds of two iterations each are enough here:
   # the nets whose diodes do not suffice gain nothing from more rounds
   # (GRT-0243), and detailed routing repairs what its wires add.
-  grt::set_congestion_iterations 2
-  repair_antennas -iterations 2 -ratio_margin 30
+  # With overflow left, the incremental route after the diodes did not end
+  # within 25 minutes (maze routing of 4,598 nets round the overflow), so
+  # the repair waits for a route without overflow and is otherwise left to
+  # detailed routing.
+  set overflow 0
+  if {[file exists $::global_route_congestion_report]} {
+    set stream [open $::global_route_congestion_report]
+    set overflow [regexp -all {violation type} [read $stream]]
+    close $stream
+  }
+  if {$overflow == 0} {
+    grt::set_congestion_iterations 2
+    repair_antennas -iterations 2 -ratio_margin 30
+  } else {
+    utl::warn FLW 940 "Antenna repair at global route skipped: $overflow gcells overflow."
+  }
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
   write_guides $::env(RESULTS_DIR)/route.guide
