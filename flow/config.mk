@@ -131,12 +131,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
-# Each round of antenna repair after detailed routing reruns the router, so
-# the diodes go in at global route (flow/route.tcl) and one round is left
-# here for what the detailed wires add. Iterations are bounded so that a
-# run that does not converge still writes its database and DRC report.
+# Iterations are bounded so that a run that does not converge still writes
+# its database and DRC report. Antenna repair is off here: its incremental
+# global route maze-routes round any gcell left over capacity, and at global
+# route it did not end within 25 minutes; on the global-routed database it
+# stopped with GRT-0183. flow/eco.tcl counts the nets that break the rule
+# and repairs them only with CPMD_ECO_ANTENNAS = 1.
 export DETAILED_ROUTE_END_ITERATION = 24
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Routed ECO
 # flow/eco.tcl repairs what setup and hold misses the routed database still
@@ -145,6 +148,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # so the script takes them under names of its own.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
 export CPMD_ECO_ROUNDS = 1
+export CPMD_ECO_ANTENNAS = 0
 export CPMD_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
 export CPMD_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
@@ -173,9 +177,9 @@ cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_
 grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS NUM_CORES
 route_inputs = $(POST_GLOBAL_ROUTE_TCL)
-route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT NUM_CORES
+route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT NUM_CORES
 final_inputs = $(PRE_FINAL_REPORT_TCL)
-final_settings = CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS NUM_CORES
+final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)

@@ -2,16 +2,18 @@
 #
 # Sourced before the final report (PRE_FINAL_REPORT_TCL), on the routed and
 # filled database. It extracts the parasitics and, where setup or hold slack
-# is negative at either corner, repairs timing with the fewest changes: the
+# is negative at either corner or a net breaks an antenna rule, repairs them
+# with the fewest changes: the
 # filler cells come out, repair_timing resizes and buffers, only new and
 # resized cells are legalized while every other cell stays locked, the nets
 # whose pins changed or moved lose their wires and are routed again
-# incrementally, and the filler cells go back. Each round writes its slacks
+# incrementally, diodes go on the nets that still break an antenna rule
+# (and are routed), and the filler cells go back. Each round writes its slacks
 # to the reports folder. The final stage clears the flow's repair, fill and
 # routing variables, so config.mk passes them under CPMD_ECO_* names.
 
 set block [ord::get_db_block]
-foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS} {
+foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS CPMD_ECO_ANTENNAS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
@@ -51,13 +53,22 @@ proc cpmd_eco_state {block} {
   return $state
 }
 
+proc cpmd_eco_antennas {report label} {
+  set nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_[string map {" " _} $label].log]
+  puts $report "ECO $label: $nets nets break an antenna rule"
+  flush $report
+  return $nets
+}
+
 set_propagated_clock [all_clocks]
 cpmd_eco_extract
 set slacks [cpmd_eco_slacks $report "routed"]
+set antennas [cpmd_eco_antennas $report "routed"]
 
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {[tcl::mathfunc::min {*}$slacks] >= 0.0} {
-    puts $report "ECO round $round: no negative slack, nothing changed"
+  set timing [expr {[tcl::mathfunc::min {*}$slacks] < 0.0}]
+  if {!$timing && ($antennas == 0 || !$::env(CPMD_ECO_ANTENNAS))} {
+    puts $report "ECO round $round: no negative slack and no antenna violation, nothing changed"
     break
   }
 
@@ -67,11 +78,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [cpmd_eco_state $block]
 
   # Repair with the extracted parasitics, with the kit's unusable cells barred
-  if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
-    set_dont_use $::env(DONT_USE_CELLS)
+  if {$timing} {
+    if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+      set_dont_use $::env(DONT_USE_CELLS)
+    }
+    repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(CPMD_ECO_HOLD_MARGIN) \
+      -repair_tns 100 -verbose
   }
-  repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(CPMD_ECO_HOLD_MARGIN) \
-    -repair_tns 100 -verbose
 
   # Legalize the new and resized cells only
   set locked {}
@@ -122,13 +135,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Route the changed nets and put the fillers back
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -droute_end_iter $::env(CPMD_ECO_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -droute_end_iter $::env(CPMD_ECO_ROUTE_ITERATIONS) -or_seed 1 -verbose 1]
+  detailed_route {*}$route_args
+
+  # Diodes on the nets that still break an antenna rule
+  # On the global-routed database the repair stopped with GRT-0183 (heap
+  # underflow in 3D maze routing, on an SRAM read-data net) after inserting
+  # 2,357 diodes, so it runs only where CPMD_ECO_ANTENNAS is 1.
+  if {$::env(CPMD_ECO_ANTENNAS)} {
+    puts $report "ECO round $round: antenna repair started at [clock format [clock seconds]]"
+    flush $report
+    if {[repair_antennas]} {
+      detailed_route {*}$route_args
+    }
+    puts $report "ECO round $round: antenna repair ended at [clock format [clock seconds]]"
+  }
   filler_placement $::env(CPMD_ECO_FILL_CELLS)
   global_connect
   check_placement -verbose
 
   cpmd_eco_extract
   set slacks [cpmd_eco_slacks $report "round $round"]
+  set antennas [cpmd_eco_antennas $report "round $round"]
 }
 close $report
