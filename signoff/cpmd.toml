@@ -2,6 +2,8 @@
 
 include = "signoff/cpmd.limits.toml"
 design = "design.json"
+# 105,000 cells and eight macros: every tool gets three times its time-out
+patience = 3
 
 # the flow's results; -D results=... -D final=3_place judges an earlier stage
 [vars]
