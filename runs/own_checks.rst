@@ -21,6 +21,9 @@ tb/run_reset_x.py          ``RESET_X_SKIP_APB_RESET`` defined, so that          
                            ``presetn`` is never asserted                       at 6.4 ns, four unknown outputs
 flow/scan_shift_sim.py     a chain file with one flop of chain 3 removed       exit 1, chain 3: 910 cells against 909
                                                                                recorded, 523 bits wrong, best fit 910
+flow/check_clock_tree.py   the clock-tree database of place 6 with             exit 1, ``func session: exit 1, no figures`` and
+(SPEF)                     ``--parasitics spef --spef`` naming a file that     the same for ``shift`` ("SPEF ... not found"),
+                           does not exist                                      ``FAIL: clock tree, 2 failures``
 =========================  ==================================================  ==============================================
 
 The placement database for the first row was written by a short script in a

@@ -87,3 +87,54 @@ The stock step then rerouted after power recovery with ``-end_incremental``
 and without ``-allow_congestion``, stopped with GRT-0116 and wrote no
 database. flow/route.tcl now gives the incremental routes that flag, so that
 the three gcells go to the detailed router.
+
+Antenna repair and the global-route reserves (grt 6c, grt 6d)
+-------------------------------------------------------------
+
+With the incremental routes accepting overflow (commit 74c5e4c), the stage
+went on to the antenna repair of flow/route.tcl (five rounds, ratio margin
+30). It inserted 4,598 diodes, and the incremental route that follows had
+not ended after 7 minutes; the run was stopped. With two rounds and two
+overflow iterations (grt 6c, commit 694b483) the same route ran 25 minutes
+on one thread without ending. A stack sample showed it in FastRoute's maze
+routing (``mazeRouteMSMD`` under ``updateDirtyRoutes`` under
+``repairAntennas``), rerouting round the gcells left over capacity. It was
+stopped.
+
+grt 6d (commit 74634d0) set the met3 and met4 reserves to 0.05, from 0.1,
+and repairs antennas at global route only when the congestion report lists
+no overflowing gcell. The route ended at a total of 43 (met2 1, met3 27,
+met4 15) in one gcell, so the repair was skipped (FLW-0940). On that
+database ``check_antennas`` finds 1,102 nets and 1,408 pins over the rule,
+and ``repair_antennas -iterations 1`` in a separate session stopped with
+
+::
+
+    [INFO GRT-0015] Inserted 2357 diodes.
+    [ERROR GRT-0183] Net u_survivor/g_ring\[1\].read_data\[23\]: heap underflow during 3D maze routing.
+
+so antenna repair is off in detailed routing (commit d66ba3e) and
+flow/eco.tcl only counts the violations unless CPMD_ECO_ANTENNAS is 1.
+Antennas stay open.
+
+Detailed routing (route 6)
+--------------------------
+
+Detailed routing of grt 6d started at 19:08 with 24 iterations at most and
+8 threads. The first iterations:
+
+::
+
+    iteration 0   118,233 violations   25 minutes
+    iteration 1    85,723              18 minutes
+    iteration 2    81,779              15 minutes
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+    Cut Spacing        123      0      0      0      3      0      0
+    Metal Spacing        0  10779      0   2834      0   2070      2
+    Short                0  59915      9   7485      0   2368    124
+
+Most are met1 shorts: the router laid 2.42 mm of met1 against 2.01 on met2,
+with the global route's met1 and met2 reserves at 0.3 and 0.2. Reserves of
+0.45 and 0.35 had left the channel short of tracks in trial 3, so the
+reserve that both stages can live with lies between; it was not tried.

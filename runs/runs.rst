@@ -30,6 +30,7 @@ place 6                cecbb38   placement     -1.041     -18.742    --      -- 
 cts 6                  cecbb38   clock tree    -0.168     -1.445     +0.037  --        --   2,839,145       place_route_6.rst
 grt 6                  cecbb38   global route  --         --         --      498       --   --              place_route_6.rst
 grt 6b                 74c5e4c   global route  --         --         --      29        --   --              place_route_6.rst
+grt 6d                 74634d0   global route  --         --         --      43        --   --              place_route_6.rst
 =====================  ========  ============  =========  =========  ======  ========  ===  ==============  ====================
 
 Areas count standard cells and the eight macros (1,525,700 um2). The

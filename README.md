@@ -13,13 +13,17 @@ records. An APB slave on a 25 MHz clock gives control and readout.
 
 The picture is the placed block of run "place 2" (commit 21a88a7): macros in
 two rows along the north edge, logic in the south band and the east strip.
-The current placement, with the channel kept to the survivor and history
-units, is in runs/place_cts_grt_4.rst.
+The current placement and its global route are in runs/place_route_6.rst.
 
-**The block is not signed off.** It has been taken through placement, the
-clock tree and global routing. Global routing still overflows (1,596 in run
-"grt 5", round macro columns 2 and 3), so detailed routing, GDS and the
-full `signoff` run have not been started (runs/place_cts_grt_4.rst).
+**The block is not signed off.** Trial 6 (commit cecbb38 for the RTL and
+floorplan, 694b483 to d66ba3e for the routing settings) was placed, given
+its clock tree and routed globally with 43 overflow left in one gcell beside
+the ACS; detailed routing of that run was started and is recorded in
+runs/place_route_6.rst with what it reached. The full `signoff` run on a
+routed database has not completed.
+
+**RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -27,43 +31,44 @@ Figures name the run (see runs/runs.rst) and the commit they come from.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | signoff bench, 1bfbe8d |
-| decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | signoff bench, 1bfbe8d; model/check_model.py, 5f8177c |
-| core_clk setup, slow corner with OCV | 12.8 ns, 0.38 ns uncertainty | WNS -1.136 ns, TNS -77.0 ns after the tree and repair (placement parasitics), missed; the first placement reached -0.034 ns | cts 4, 4c39330; place 2, 21a88a7 |
-| hold, fast corner | 0.05 ns uncertainty | +0.016 ns after the tree (placement parasitics) | cts 4, 4c39330 |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | insertion 4.659 ns at the slow corner, missed after three designs; skew 0.324 ns slow, 0.179 ns fast | cts 4, 4c39330 |
-| global routing | no overflow | 1,596, missed (3,882 in grt 4) | grt 5, 58b820e |
-| port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; `signoff --early` sdc and constrained pass | early, 9c0050e |
-| starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.597 (core 2,776.56 x 1,738.08 um) | place 4, 4c39330 |
-| static IR drop | at most 3% per rail | not measured (grid built, drop not analysed) | open |
-| scan | eight chains, clock gating | eight chains of 909 to 910 flops, 7,278 scan flops; a shift through every chain passes in simulation on a placed database (flow/scan_shift_sim.py) | place 4, 4c39330 |
-| macros | eight 256x32 | eight, 1,525,700 um2 | place 4, 4c39330 |
-| size | about 37,000 cells (estimate) | 105,191 cells at `BM_LANES` = 32; the gap is in runs/synth_lanes.rst | synth, 1bfbe8d |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches; 27 of 30 and 17 of 20 | signoff coverage and mutants, 1bfbe8d |
+| throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | signoff bench, cecbb38 |
+| decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | signoff bench, cecbb38; model/check_model.py, 5f8177c |
+| core_clk setup, slow corner with OCV | 12.8 ns, 0.38 ns uncertainty | WNS -0.168 ns, TNS -1.445 ns after the tree and repair (placement parasitics), missed, five endpoints in the ACS | cts 6, cecbb38 |
+| hold, fast corner | 0.05 ns uncertainty | +0.037 ns after the tree (placement parasitics) | cts 6, cecbb38 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | insertion 4.617 ns at the slow corner, missed (three tree designs, best 4.617); skew 0.571 ns slow, 0.209 ns fast | cts 6, cecbb38 |
+| global routing | no overflow | 43 in one gcell beside the ACS, missed (1,596 in grt 5, 29 in grt 6b) | grt 6d, 74634d0 |
+| port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; `signoff --early` sdc and constrained pass | early on place 6, cecbb38 |
+| starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.597 (core 2,776.10 x 1,738.08 um, channel 154.5 um) | check_floorplan on place 6, cecbb38 |
+| static IR drop | at most 3% per rail | not measured: the full sign-off run has not completed | open |
+| scan | eight chains, clock gating | eight chains of 919 to 920 flops, 7,353 scan flops; a shift through every chain passed in simulation on a placed database of place 4 | check_floorplan on place 6, cecbb38; place 4, 4c39330 |
+| macros | eight 256x32 | eight, 1,525,700 um2 | place 6, cecbb38 |
+| size | about 37,000 cells (estimate) | 105,350 cells at `BM_LANES` = 32; the gap is in runs/synth_lanes.rst | synth, cecbb38 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches; 27 of 30 and 17 of 20 | signoff coverage and mutants, cecbb38 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst) and interface (doc/interface.rst),
 the design review (doc/design_review.rst), the bit-exact reference model,
-the full RTL, the testbench (twelve runs, bit-exact against the model), the
-constraints for `func` and `shift`, scan insertion and stitching, the flow
-through placement with its floorplan check, the designed clock trunk with
-skew inside 0.6 ns, the four-state simulation after reset
-(tb/run_reset_x.py, RTL in Icarus, no unknown control output) and the scan
-shift simulation (flow/scan_shift_sim.py).
+the full RTL (frozen), the testbench (twelve runs, bit-exact against the
+model), the constraints for `func` and `shift`, scan insertion and
+stitching, the flow through global routing with its floorplan check, the
+designed clock trunk with skew inside 0.6 ns, the routed ECO stage
+(flow/eco.tcl), the four-state simulation after reset (tb/run_reset_x.py,
+RTL in Icarus, no unknown control output) and the scan shift simulation
+(flow/scan_shift_sim.py).
 
-Open: global routing without overflow (1,596, round macro columns 2 and 3), the
-setup misses after the tree (-1.136 ns, from the de-tilted sample pair to
-the correlators' rotation registers), a clock insertion within 3.5 ns (best
-4.659 ns), detailed routing, antenna repair, fill, GDS, IR drop, the full
-`signoff` run with its pending list, `make signoff` on a routed design, and
-RTL freeze, which waits for the routed runs. The `rtl` comparison of
-`signoff` failed on an earlier netlist because synthesis renamed flops of
-unpacked arrays; with the arrays packed, size, structure, crossings, equiv
-and rtl pass on the placed design of run "place 4" (runs/place_cts_grt_4.rst). The
-cell count is 2.8 times the planned estimate. Six mutants survive the
-default draw; two in the ACS compare are not yet analysed
-(runs/mutants.rst).
+Open: global routing without overflow (43 in one gcell beside the ACS), the
+setup miss after the tree (-0.168 ns, from each ACS state's index register
+on the free clock to its gated metric registers), a clock insertion within
+3.5 ns (best 4.617 ns), detailed routing to a clean result (the router's
+met1 was crowded: 85,723 violations after its second iteration, 60,000 of
+them met1 shorts, with global-route reserves of 0.3 and 0.2 on met1 and
+met2), antenna repair (off: its incremental global route did not end within
+25 minutes, and on the global-routed database it stopped with GRT-0183),
+fill, GDS, IR drop, the full `signoff` run with its pending list, and
+`make signoff` on a routed design. The cell count is 2.8 times the planned
+estimate. Six mutants survive the default draw, each with its reason in
+runs/mutants.rst.
 
 ## Use
 
@@ -88,7 +93,8 @@ placement settings changed.
 | `make early` | `signoff --early` on the placed database |
 | `make check-clock-tree` | clock tree, then insertion, skew and clock slew at both corners and modes |
 | `make grt` | global routing with the congestion picture |
-| `make gds` | detailed routing, fill, the final database, GDS and the routed picture |
+| `make gds` | detailed routing, fill cells, the routed ECO (flow/eco.tcl), the final database, GDS and the routed picture |
+| `make check-clock-tree-final` | insertion, skew and clock slew on the final database with its extracted SPEF |
 | `make reset-x` | four-state simulation after reset (Icarus) |
 | `make scan-shift` | shift through every scan chain of the final netlist (Icarus) |
 | `make signoff` | everything from a clean checkout, the project's own checks, then `signoff run` |
