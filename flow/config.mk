@@ -147,7 +147,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The final stage clears the flow's own repair, fill and routing variables,
 # so the script takes them under names of its own.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
-export CPMD_ECO_ROUNDS = 1
+# With the router's violations left, an ECO round's detailed route would
+# work on all of them again; this run keeps the ECO to its extraction and
+# report (no round), so that the sign-off run can start.
+export CPMD_ECO_ROUNDS = 0
 export CPMD_ECO_ANTENNAS = 0
 export CPMD_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
