@@ -30,7 +30,8 @@ reset                                   the next sample 0 before the trellis rea
 at 1 in the survivor                    half, which shifts them out before the chunk is sent
 ``memory_wait`` (``--seed 1``)          it differs only if a memory read ends after the APB-down flag
                                         falls again, and the minimum ``presetn`` covers the slowest read
-``dt_valid`` never reset (``--seed 1``) as for ``term_valid``
+``dt_valid`` never reset                as for ``term_valid``
+(``--seed 1``)
 ``setup`` stuck at 0 in the             ``waiting`` is always 0 in a legal setup phase
 ``apb_pready`` logic (``--seed 1``)
 ======================================  ==============================================================

@@ -1,5 +1,5 @@
 Trial 6: sample registers, count-cycle queue, global route and routing
-=====================================================================
+======================================================================
 
 Trial 5 (place_cts_grt_4.rst) ended with a setup miss of -1.210 ns after
 the tree and 1,596 of global-route overflow in the channel at columns 2 and
@@ -125,16 +125,41 @@ Detailed routing of grt 6d started at 19:08 with 24 iterations at most and
 
 ::
 
-    iteration 0   118,233 violations   25 minutes
-    iteration 1    85,723              18 minutes
-    iteration 2    81,779              15 minutes
+    iteration 0   118,233 violations   18.8 minutes
+    iteration 1    85,723              17.8
+    iteration 2    81,779              18.3
+    iteration 3    29,262              23.3
+    iteration 4    13,338              10.5
+    iteration 5     8,840               7.5
+    iteration 6     6,074               5.5
+    iteration 7     4,960               4.5
+    iteration 8     3,744               6.9
+    iteration 9     2,770
 
     Viol/Layer        mcon   met1    via   met2   via2   met3   met4
     Cut Spacing        123      0      0      0      3      0      0
     Metal Spacing        0  10779      0   2834      0   2070      2
     Short                0  59915      9   7485      0   2368    124
 
-Most are met1 shorts: the router laid 2.42 mm of met1 against 2.01 on met2,
+(the table of violation kinds is that of iteration 1). Most are met1
+shorts: the router laid 2.42 mm of met1 against 2.01 on met2,
 with the global route's met1 and met2 reserves at 0.3 and 0.2. Reserves of
 0.45 and 0.35 had left the channel short of tracks in trial 3, so the
 reserve that both stages can live with lies between; it was not tried.
+
+At 21:21 the router had begun its tenth iteration, with violations falling
+by a quarter an iteration at 5 to 7 minutes each. At that rate its 24
+iterations end after the time left in this session for the final stage, the
+GDS and the full sign-off run, so none of these has a result here, and no
+routed database, routed picture, extracted timing, DRC count or IR-drop
+figure exists yet. The flow that follows it (``make gds``: final stage with
+flow/eco.tcl keeping to extraction and report, GDS, routed picture) was
+queued behind it.
+
+Next run
+--------
+
+Raise the global-route reserves on met1 and met2 between 0.3/0.2 and
+0.45/0.35 so that detailed routing starts from fewer met1 shorts, give the
+ACS below column 3 room (its cells stood at 68% of the area there), let the
+ECO run its timing round on a clean route, and then the full sign-off run.

@@ -7,31 +7,34 @@ hold (the fast corner) is given from the clock tree on, overflow from global
 routing. The global-route figures come from a separate session on that
 run's routes, without repair.
 
-=====================  ========  ============  =========  =========  ======  ========  ===  ==============  ====================
-run                    commit    stage         WNS (ns)   TNS (ns)   hold    overflow  DRC  area (um2)      record
-=====================  ========  ============  =========  =========  ======  ========  ===  ==============  ====================
-synth, 32 lanes        21a88a7   synthesis     --         --         --      --        --   2,173,708       synth_lanes.rst
-synth, 64 lanes        21a88a7   synthesis     --         --         --      --        --   2,392,648       synth_lanes.rst
-synth, packed arrays   1bfbe8d   synthesis     --         --         --      --        --   2,171,348       place_cts_grt_4.rst
-place 1                57c6ac1   placement     -0.845     -79.520    --      --        --   2,572,472       place_step_index.rst
-place 2                21a88a7   placement     -0.034     -0.065     --      --        --   2,581,339       place_step_index.rst
-cts 1                  21a88a7   clock tree    -0.273     -5.449     +0.032  --        --   --              cts_grt_1.rst
-grt 1                  21a88a7   global route  -4.22      --         -0.253  13,366    --   --              cts_grt_1.rst
-place 3                see rec.  placement     -1.566     -10.234    --      --        --   --              place_cts_grt_4.rst
-cts 3                  see rec.  clock tree    -0.125     -1.236     +0.033  --        --   --              place_cts_grt_4.rst
-grt 3                  see rec.  global route  --         --         --      11,258    --   --              place_cts_grt_4.rst
-place 4                4c39330   placement     -1.742     -134.384   --      --        --   2,713,258       place_cts_grt_4.rst
-cts 4                  4c39330   clock tree    -1.136     -77.017    +0.016  --        --   2,724,909       place_cts_grt_4.rst
-grt 4                  4c39330   global route  --         --         --      3,882     --   --              place_cts_grt_4.rst
-place 5                58b820e   placement     -1.823     -106.824   --      --        --   --              place_cts_grt_4.rst
-cts 5                  58b820e   clock tree    -1.210     -64.636    +0.023  --        --   --              place_cts_grt_4.rst
-grt 5                  58b820e   global route  --         --         --      1,596     --   --              place_cts_grt_4.rst
-place 6                cecbb38   placement     -1.041     -18.742    --      --        --   2,825,142       place_route_6.rst
-cts 6                  cecbb38   clock tree    -0.168     -1.445     +0.037  --        --   2,839,145       place_route_6.rst
-grt 6                  cecbb38   global route  --         --         --      498       --   --              place_route_6.rst
-grt 6b                 74c5e4c   global route  --         --         --      29        --   --              place_route_6.rst
-grt 6d                 74634d0   global route  --         --         --      43        --   --              place_route_6.rst
-=====================  ========  ============  =========  =========  ======  ========  ===  ==============  ====================
+=====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
+run                    commit    stage         WNS (ns)   TNS (ns)   hold    overflow  DRC    area (um2)      record
+=====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
+synth, 32 lanes        21a88a7   synthesis     --         --         --      --        --     2,173,708       synth_lanes.rst
+synth, 64 lanes        21a88a7   synthesis     --         --         --      --        --     2,392,648       synth_lanes.rst
+synth, packed arrays   1bfbe8d   synthesis     --         --         --      --        --     2,171,348       place_cts_grt_4.rst
+place 1                57c6ac1   placement     -0.845     -79.520    --      --        --     2,572,472       place_step_index.rst
+place 2                21a88a7   placement     -0.034     -0.065     --      --        --     2,581,339       place_step_index.rst
+cts 1                  21a88a7   clock tree    -0.273     -5.449     +0.032  --        --     --              cts_grt_1.rst
+grt 1                  21a88a7   global route  -4.22      --         -0.253  13,366    --     --              cts_grt_1.rst
+place 3                see rec.  placement     -1.566     -10.234    --      --        --     --              place_cts_grt_4.rst
+cts 3                  see rec.  clock tree    -0.125     -1.236     +0.033  --        --     --              place_cts_grt_4.rst
+grt 3                  see rec.  global route  --         --         --      11,258    --     --              place_cts_grt_4.rst
+place 4                4c39330   placement     -1.742     -134.384   --      --        --     2,713,258       place_cts_grt_4.rst
+cts 4                  4c39330   clock tree    -1.136     -77.017    +0.016  --        --     2,724,909       place_cts_grt_4.rst
+grt 4                  4c39330   global route  --         --         --      3,882     --     --              place_cts_grt_4.rst
+place 5                58b820e   placement     -1.823     -106.824   --      --        --     --              place_cts_grt_4.rst
+cts 5                  58b820e   clock tree    -1.210     -64.636    +0.023  --        --     --              place_cts_grt_4.rst
+grt 5                  58b820e   global route  --         --         --      1,596     --     --              place_cts_grt_4.rst
+place 6                cecbb38   placement     -1.041     -18.742    --      --        --     2,825,142       place_route_6.rst
+cts 6                  cecbb38   clock tree    -0.168     -1.445     +0.037  --        --     2,839,145       place_route_6.rst
+grt 6                  cecbb38   global route  --         --         --      498       --     --              place_route_6.rst
+grt 6b                 74c5e4c   global route  --         --         --      29        --     --              place_route_6.rst
+grt 6d                 74634d0   global route  --         --         --      43        --     --              place_route_6.rst
+route 6 (unfinished)   d66ba3e   detail route  --         --         --      --        2,770  --              place_route_6.rst
+=====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
-Areas count standard cells and the eight macros (1,525,700 um2). The
+Route 6 had not ended when this table was written: its DRC figure is the
+router's count after its tenth iteration of 24. Areas count standard cells
+and the eight macros (1,525,700 um2). The
 placed figures include taps and repair buffers.

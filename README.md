@@ -19,8 +19,9 @@ The current placement and its global route are in runs/place_route_6.rst.
 floorplan, 694b483 to d66ba3e for the routing settings) was placed, given
 its clock tree and routed globally with 43 overflow left in one gcell beside
 the ACS; detailed routing of that run was started and is recorded in
-runs/place_route_6.rst with what it reached. The full `signoff` run on a
-routed database has not completed.
+runs/place_route_6.rst with what it reached (2,770 violations after its
+tenth iteration of 24, falling by a quarter an iteration). No routed
+database, GDS or full `signoff` run on a routed design exists yet.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -63,7 +64,7 @@ on the free clock to its gated metric registers), a clock insertion within
 3.5 ns (best 4.617 ns), detailed routing to a clean result (the router's
 met1 was crowded: 85,723 violations after its second iteration, 60,000 of
 them met1 shorts, with global-route reserves of 0.3 and 0.2 on met1 and
-met2), antenna repair (off: its incremental global route did not end within
+met2; 2,770 after the tenth), antenna repair (off: its incremental global route did not end within
 25 minutes, and on the global-routed database it stopped with GRT-0183),
 fill, GDS, IR drop, the full `signoff` run with its pending list, and
 `make signoff` on a routed design. The cell count is 2.8 times the planned
