@@ -54,7 +54,7 @@ bounds candidates of one destination at 11,656, as for the bit-8 mutant
 above. No legal stimulus reaches them, so no test was added.
 
 The draw after the de-tilted sample was registered in each correlator and the
-sample input's registers were clock-gated (commit of the trial-6 inputs) is
+sample input's registers were clock-gated (commit cecbb38) is
 the same: 27 of 30 and 17 of 20 caught, with the six survivors above;
 coverage 100% of 627 lines and 99.6% of 265 branches (the one branch left is
 the test-mode bypass of the reset synchronizer), latency 2,574 cycles and 4
