@@ -129,6 +129,19 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Track share that global routing leaves to detailed routing, per layer
+# (flow/route.tcl sets it before the first route). With 0.3 and 0.2 on met1
+# and met2, detailed routing of trial 6 met 118,233 violations at its first
+# iteration (60,000 met1 shorts) and still had 2,327 after ten (2.5 hours),
+# while met4 carried 21% of the global demand. Reserves of 0.45 and 0.35
+# move local wiring off the pin layers, as on a flat sky130hd block with
+# six SRAMs; met3 and met4 keep 0.05, which cleared the three gcells beside
+# the ACS that overflowed at 0.1.
+export CPMD_GRT_ADJUSTMENT ?= met1 0.45 met2 0.35 met3 0.05 met4 0.05
+# Antenna repair at global route (flow/route.tcl). Off: with overflow it
+# did not end within 25 minutes, and on the global-routed database it
+# stopped with GRT-0183; flow/eco.tcl repairs on the routed database.
+export CPMD_GRT_ANTENNAS ?= 0
 
 # Detailed routing
 # Iterations are bounded so that a run that does not converge still writes
@@ -178,7 +191,8 @@ cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_
 	CPMD_GATE_SPLIT_SIZE CPMD_GATE_SPLIT_DIAMETER \
 	HOLD_SLACK_MARGIN MACRO_HALO NUM_CORES
 grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
-grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS NUM_CORES
+grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS CPMD_GRT_ADJUSTMENT \
+	CPMD_GRT_ANTENNAS NUM_CORES
 route_inputs = $(POST_GLOBAL_ROUTE_TCL)
 route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT NUM_CORES
 final_inputs = $(PRE_FINAL_REPORT_TCL)

@@ -6,15 +6,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if { ![grt::have_routes] } {
   # Reserve track share for detailed routing
   # The lower layers hold the cell pins and most local wires, so they keep
-  # more tracks back. Reserves of 0.45 and 0.35 on met1 and met2 left the
-  # channel two tracks short in a gcell of 18 and the gaps beside the macro
-  # columns short of vertical tracks, so the router crossed the macros.
-  set_global_routing_layer_adjustment met1 0.3
-  set_global_routing_layer_adjustment met2 0.2
-  # On met3 and met4 a reserve of 0.1 left three gcells beside the ACS over
-  # by one track after 50 iterations; 0.05 gives them that track.
-  set_global_routing_layer_adjustment met3 0.05
-  set_global_routing_layer_adjustment met4 0.05
+  # more tracks back. CPMD_GRT_ADJUSTMENT lists layer and share pairs
+  # (flow/config.mk gives the reasons for the values).
+  set adjustment $::env(CPMD_GRT_ADJUSTMENT)
+  if {[llength $adjustment] == 0 || [llength $adjustment] % 2} {
+    utl::error FLW 941 "CPMD_GRT_ADJUSTMENT needs layer and share pairs: '$adjustment'"
+  }
+  foreach {layer share} $adjustment {
+    set_global_routing_layer_adjustment $layer $share
+  }
 
   # Let the incremental routes accept the overflow that the first route left
   # The stock step reroutes after power recovery with -end_incremental and
@@ -61,7 +61,9 @@ if { ![grt::have_routes] } {
     set overflow [regexp -all {violation type} [read $stream]]
     close $stream
   }
-  if {$overflow == 0} {
+  if {!$::env(CPMD_GRT_ANTENNAS)} {
+    utl::warn FLW 942 "Antenna repair at global route is off (CPMD_GRT_ANTENNAS = 0)."
+  } elseif {$overflow == 0} {
     grt::set_congestion_iterations 2
     repair_antennas -iterations 2 -ratio_margin 30
   } else {
