@@ -132,12 +132,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # Track share that global routing leaves to detailed routing, per layer
 # (flow/route.tcl sets it before the first route). With 0.3 and 0.2 on met1
 # and met2, detailed routing of trial 6 met 118,233 violations at its first
-# iteration (60,000 met1 shorts) and still had 2,327 after ten (2.5 hours),
-# while met4 carried 21% of the global demand. Reserves of 0.45 and 0.35
-# move local wiring off the pin layers, as on a flat sky130hd block with
-# six SRAMs; met3 and met4 keep 0.05, which cleared the three gcells beside
-# the ACS that overflowed at 0.1.
-export CPMD_GRT_ADJUSTMENT ?= met1 0.45 met2 0.35 met3 0.05 met4 0.05
+# iteration (60,000 met1 shorts) and still had 2,327 after ten (2.5 hours).
+# Raising them to 0.45 and 0.35, or to 0.4 and 0.3, left 6,025 and 3,483
+# gcells over capacity after 25 extra iterations of global routing (against
+# 111 after 30 with 0.3 and 0.2), nearly all horizontal and inside the ACS,
+# whose cells fill 68% of their area: the reserves cannot rise until the
+# ACS is spread. met3 and met4 keep 0.05, which cleared the three gcells
+# beside the ACS that overflowed at 0.1.
+export CPMD_GRT_ADJUSTMENT ?= met1 0.3 met2 0.2 met3 0.05 met4 0.05
 # Antenna repair at global route (flow/route.tcl). Off: with overflow it
 # did not end within 25 minutes, and on the global-routed database it
 # stopped with GRT-0183; flow/eco.tcl repairs on the routed database.
@@ -151,6 +153,10 @@ export CPMD_GRT_ANTENNAS ?= 0
 # stopped with GRT-0183. flow/eco.tcl counts the nets that break the rule
 # and repairs them only with CPMD_ECO_ANTENNAS = 1.
 export DETAILED_ROUTE_END_ITERATION = 24
+# The router gets the cores that the other stages leave free. Its result
+# repeats exactly at a fixed thread count, so the count is pinned here.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export CPMD_ROUTE_THREADS = 14
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
@@ -193,9 +199,10 @@ cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_
 grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS CPMD_GRT_ADJUSTMENT \
 	CPMD_GRT_ANTENNAS NUM_CORES
-route_inputs = $(POST_GLOBAL_ROUTE_TCL)
-route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT NUM_CORES
-final_inputs = $(PRE_FINAL_REPORT_TCL)
+route_inputs = $(POST_GLOBAL_ROUTE_TCL) $(PRE_DETAIL_ROUTE_TCL)
+route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT NUM_CORES \
+	CPMD_ROUTE_THREADS
+final_inputs = $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/unique_names.tcl
 final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE

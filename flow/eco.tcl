@@ -21,11 +21,29 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
 set rounds $::env(CPMD_ECO_ROUNDS)
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 
-proc cpmd_eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_eco.spef
-  write_spef $spef
-  read_spef $spef
+# Extract in a session of its own
+# extract_parasitics drops the detailed router's patches from the database
+# that it runs on, and this session's database becomes 6_final.odb. So the
+# database is written to a scratch file, a second openroad session extracts
+# it, and this one reads the SPEF.
+proc cpmd_eco_extract {label} {
+  set base $::env(RESULTS_DIR)/6_eco_[string map {" " _} $label]
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  if {[catch {exec openroad -exit -no_splash -threads $::env(NUM_CORES) $base.tcl \
+        > $base.log 2>@1} message]} {
+    utl::error FLW 931 "Routed ECO: extraction of $base.odb failed: $message (see $base.log)"
+  }
+  if {![file exists $base.spef] || [file size $base.spef] == 0} {
+    utl::error FLW 932 "Routed ECO: extraction wrote no SPEF (see $base.log)"
+  }
+  read_spef $base.spef
+  file delete $base.odb
 }
 
 proc cpmd_eco_slacks {report label} {
@@ -60,8 +78,12 @@ proc cpmd_eco_antennas {report label} {
   return $nets
 }
 
+# Nets named like instances would break the written netlist
+source [file join [file dirname [file normalize [info script]]] unique_names.tcl]
+cpmd_unique_net_names $block
+
 set_propagated_clock [all_clocks]
-cpmd_eco_extract
+cpmd_eco_extract "routed"
 set slacks [cpmd_eco_slacks $report "routed"]
 set antennas [cpmd_eco_antennas $report "routed"]
 
@@ -155,7 +177,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
   check_placement -verbose
 
-  cpmd_eco_extract
+  cpmd_eco_extract "round $round"
   set slacks [cpmd_eco_slacks $report "round $round"]
   set antennas [cpmd_eco_antennas $report "round $round"]
 }
