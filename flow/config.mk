@@ -135,9 +135,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # iteration (60,000 met1 shorts) and still had 2,327 after ten (2.5 hours).
 # Raising them to 0.45 and 0.35, or to 0.4 and 0.3, left 6,025 and 3,483
 # gcells over capacity after 25 extra iterations of global routing (against
-# 111 after 30 with 0.3 and 0.2), nearly all horizontal and inside the ACS,
-# whose cells fill 68% of their area: the reserves cannot rise until the
-# ACS is spread. met3 and met4 keep 0.05, which cleared the three gcells
+# 111 after 30 with 0.3 and 0.2). More than half of them lay in the ACS
+# (3,179 and 1,868 in its box, x 1,800 to 2,450 um, y 350 to 820 um), where
+# cells fill 68% of the area, and most were horizontal: the reserves cannot
+# rise until the ACS is spread. met3 and met4 keep 0.05, which cleared the three gcells
 # beside the ACS that overflowed at 0.1.
 export CPMD_GRT_ADJUSTMENT ?= met1 0.3 met2 0.2 met3 0.05 met4 0.05
 # Antenna repair at global route (flow/route.tcl). Off: with overflow it
