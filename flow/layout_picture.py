@@ -1,8 +1,8 @@
 """Placed or routed layout picture"""
 
 # Run as klayout -zz -r flow/layout_picture.py with -rd def_path=, lefs=,
-# tech=, out=, width= and height=; -rd style=routed draws the signal wires
-# of met1 to met4 in place of the cell outlines.
+# tech=, out=, width= and height=; -rd style=routed draws the wires of met2
+# to met4 in place of the cell outlines.
 
 import pya
 
@@ -21,12 +21,12 @@ HIDDEN_AT_TOP = ("prBoundary.boundary", "met1.drawing", "met4.drawing", "met5.dr
 if globals().get("style", "placed") == "routed":
     STYLES = [
         ("prBoundary.boundary", 0x3050a0, 0xc0c8e0, 0),
-        ("met1.drawing", 0x2060c0, 0x2060c0, 0),
         ("met2.drawing", 0xc02060, 0xc02060, 0),
         ("met3.drawing", 0x20a040, 0x20a040, 0),
         ("met4.drawing", 0xc09020, 0xc09020, 0),
     ]
-    HIDDEN_AT_TOP = ("prBoundary.boundary", "met5.drawing")
+    # met1 at the top level is mostly the rows' supply rails
+    HIDDEN_AT_TOP = ("prBoundary.boundary", "met1.drawing", "met5.drawing")
 
 technology = pya.Technology()
 technology.load(tech)
@@ -64,7 +64,14 @@ view.set_config("text-visible", "false")
 view.set_config("inst-visible", "false")
 view.set_config("drop-small-cells", "false")
 view.set_config("grid-visible", "false")
-view.max_hier()
+if globals().get("style", "placed") == "routed":
+    # Wires only: the cells' own met1 would cover the core, so the view
+    # stays at the top level and draws no cell boxes
+    view.set_config("cell-box-visible", "false")
+    view.min_hier_levels = 0
+    view.max_hier_levels = 1
+else:
+    view.max_hier()
 view.zoom_fit()
 view.save_image(out, int(width), int(height))
 print(f"layout_picture: wrote {out}")
