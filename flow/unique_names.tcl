@@ -29,12 +29,25 @@ proc cpmd_unique_net_names {block} {
     }
     incr renamed
   }
-  # Check the result: no name may be left in both name spaces
-  foreach net [$block getNets] {
-    if {[dict exists $instances [$net getName]]} {
-      utl::error FLW 951 "Net [$net getName] still shares its name with an instance."
-    }
-  }
+  cpmd_check_net_names $block
   utl::info FLW 952 "Renamed $renamed nets that shared a name with an instance."
   return $renamed
+}
+
+# Fail where any net still shares its name with an instance
+proc cpmd_check_net_names {block} {
+  set instances [dict create]
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] 1
+  }
+  set shared {}
+  foreach net [$block getNets] {
+    if {[dict exists $instances [$net getName]]} {
+      lappend shared [$net getName]
+    }
+  }
+  if {[llength $shared]} {
+    utl::error FLW 951 "[llength $shared] nets share their name with an instance,\
+      [lindex $shared 0] the first."
+  }
 }

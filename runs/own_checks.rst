@@ -24,6 +24,11 @@ flow/scan_shift_sim.py     a chain file with one flop of chain 3 removed       e
 flow/check_clock_tree.py   the clock-tree database of place 6 with             exit 1, ``func session: exit 1, no figures`` and
 (SPEF)                     ``--parasitics spef --spef`` naming a file that     the same for ``shift`` ("SPEF ... not found"),
                            does not exist                                      ``FAIL: clock tree, 2 failures``
+flow/unique_names.tcl      the clock-tree database of place 6 (net and          FLW-0951, ``1444 nets share their name with an
+(cpmd_check_net_names)     instance ``clock_gate_copy_0`` and 1,443 more)      instance, clock_gate_copy_0 the first``
+flow/eco.tcl (extraction   the clock-tree database of place 6, which has no    FLW-0932, ``extraction wrote no SPEF``; the
+in its own session)        routed wire                                         child session logged RCX-0107
+flow/detail_route.tcl      ``CPMD_ROUTE_THREADS=many``                         FLW-0945, ``must be a whole number of threads``
 =========================  ==================================================  ==============================================
 
 The placement database for the first row was written by a short script in a
