@@ -167,6 +167,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The final stage clears the flow's own repair, fill and routing variables,
 # so the script takes them under names of its own.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
+# The sign-off run times every mode and corner from the final layout, and
+# flow/eco.tcl writes the slacks and the worst paths; the stock metrics
+# report would time the design once more at each stage.
+export SKIP_REPORT_METRICS = 1
 # With the router's violations left, an ECO round's detailed route would
 # work on all of them again; this run keeps the ECO to its extraction and
 # report (no round), so that the sign-off run can start.

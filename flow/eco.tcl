@@ -85,6 +85,11 @@ cpmd_unique_net_names $block
 set_propagated_clock [all_clocks]
 cpmd_eco_extract "routed"
 set slacks [cpmd_eco_slacks $report "routed"]
+# The worst setup path at the slow corner and hold path at the fast one
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 > $::env(REPORTS_DIR)/6_eco_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 > $::env(REPORTS_DIR)/6_eco_hold_fast.rpt
 set antennas [cpmd_eco_antennas $report "routed"]
 
 for {set round 1} {$round <= $rounds} {incr round} {

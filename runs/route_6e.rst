@@ -1,0 +1,49 @@
+Trial 6, routed: reserves, detailed route, final stage and sign-off
+===================================================================
+
+This record follows runs/place_route_6.rst. It starts from the clock-tree
+database of trial 6 (cts 6, commit cecbb38) and its global route grt 6d
+(commit 74634d0, met1 to met4 reserves 0.3, 0.2, 0.05 and 0.05, 43
+overflow in one gcell beside the ACS).
+
+Global-route reserves (grt 7a, grt 7b; stopped)
+-----------------------------------------------
+
+Detailed routing of grt 6d had met 118,233 violations at its first
+iteration, 60,000 of them met1 shorts. Two global routes from cts 6 raised
+the met1 and met2 reserves, side by side in their own build folders
+(commit bf8969a, ``CPMD_GRT_ADJUSTMENT``): 0.45 and 0.35 (grt 7a), and 0.4
+and 0.3 (grt 7b), met3 and met4 at 0.05 in both. Gcells over capacity, from
+the router's congestion reports every fifth extra iteration:
+
+=========  ==========  ==========  ==============================
+iteration  grt 7a      grt 7b      grt 6d (0.3 / 0.2)
+=========  ==========  ==========  ==============================
+5          9,215       6,990       --
+10         4,517       2,510       --
+15         4,331       2,210       --
+20         4,553       2,205       --
+25         6,025       3,483       --
+30         (stopped)   (stopped)   111; 43 at the end (50)
+=========  ==========  ==========  ==============================
+
+(the reports of grt 6d before its 30th iteration were overwritten and are
+not quoted). Both stopped converging after the tenth iteration and grew
+again at the 25th, so both were stopped there. At the 25th, 3,179 of grt
+7a's gcells and 1,868 of grt 7b's lay inside the ACS box (x 1,800 to
+2,450 um, y 350 to 820 um), where cells fill 68% of the area, and most
+overflow was horizontal (met1 and met3). Diagnosis: the ACS is too dense
+for the reserves that detailed routing would want; the reserves stay at
+0.3/0.2 until the ACS is spread (next run).
+
+Detailed routing (route 6e)
+---------------------------
+
+Detailed routing of grt 6d again, with its database unchanged (the global
+route of bf8969a with ``CPMD_GRT_ADJUSTMENT`` at 0.3, 0.2, 0.05 and 0.05
+is the same run; its stamp was written for those values rather than
+rerunning 20 minutes of global routing), now with 14 threads
+(``CPMD_ROUTE_THREADS``, flow/detail_route.tcl, commit fe9d01d) and 24
+iterations at most. Started at 22:36. The violation counts repeat those of
+route 6 on 8 threads (118,233 at iteration 0, 85,729 after iteration 1,
+6,074 after iteration 6), 1.4 times faster.
