@@ -47,3 +47,27 @@ rerunning 20 minutes of global routing), now with 14 threads
 iterations at most. Started at 22:36. The violation counts repeat those of
 route 6 on 8 threads (118,233 at iteration 0, 85,729 after iteration 1,
 6,074 after iteration 6), 1.4 times faster.
+
+Router's count after each iteration (elapsed minutes, 14 threads):
+
+::
+
+    iteration  0  128,471  12.6     iteration  9  2,770  13.6
+    iteration  1   85,729  12.3     iteration 10  1,420  10.9
+    iteration  2   81,791  11.0     iteration 11    740  11.1
+    iteration  3   29,267  12.5     iteration 12    623  15.0
+    iteration  4   13,338   7.3     iteration 13    560  10.3
+    iteration  5    8,840   4.9     iteration 14    436  21.9
+    iteration  6    6,074   5.6     iteration 15    326  15.8
+    iteration  7    4,960   5.3     iteration 16    307  23.6
+    iteration  8    3,744   9.4     iteration 17    355   5.5
+
+(the router's summary line after iteration 0; its progress line read
+118,233). From the tenth iteration on, the router used under two of its
+14 threads on average (CPU time 18 to 34 minutes an iteration against 10 to
+24 elapsed): the few tiles left with violations take the time. Of the 326
+violations after iteration 15 (report 5_route_drc.rpt-15), 306 lie in the
+ACS box, 190 of them met1 shorts and 76 met1 spacing, the rest on met2.
+The cause is the one that stopped the higher reserves: the ACS's cell
+density (68%) leaves its gcells without the met1 tracks that its pins and
+local wires need.

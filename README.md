@@ -16,12 +16,14 @@ two rows along the north edge, logic in the south band and the east strip.
 The current placement and its global route are in runs/place_route_6.rst.
 
 **The block is not signed off.** Trial 6 (commit cecbb38 for the RTL and
-floorplan, 694b483 to d66ba3e for the routing settings) was placed, given
-its clock tree and routed globally with 43 overflow left in one gcell beside
-the ACS; detailed routing of that run was started and is recorded in
-runs/place_route_6.rst with what it reached (2,770 violations after its
-tenth iteration of 24, falling by a quarter an iteration). No routed
-database, GDS or full `signoff` run on a routed design exists yet.
+floorplan, 74634d0 for its global route, fe9d01d for detailed routing) was
+placed, given its clock tree, routed globally with 43 overflow left in one
+gcell beside the ACS, and routed in detail on 14 threads (route 6e,
+runs/route_6e.rst). The router's violations fell from 128,471 to 307 by
+its 16th iteration and then stalled; 306 of the 326 after iteration 15 lie
+in the ACS, whose cells fill 68% of their area. Raising the global-route
+reserves on met1 and met2 (grt 7a, 7b) made the ACS overflow in global
+routing instead, so the next trial spreads the ACS.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test.
