@@ -61,6 +61,11 @@ Router's count after each iteration (elapsed minutes, 14 threads):
     iteration  6    6,074   5.6     iteration 15    326  15.8
     iteration  7    4,960   5.3     iteration 16    307  23.6
     iteration  8    3,744   9.4     iteration 17    355   5.5
+                                    iteration 18    253
+                                    iteration 19    233
+                                    iteration 20    209
+                                    iteration 21    153
+                                    iteration 22    152  11.8
 
 (the router's summary line after iteration 0; its progress line read
 118,233). From the tenth iteration on, the router used under two of its
@@ -71,3 +76,8 @@ ACS box, 190 of them met1 shorts and 76 met1 spacing, the rest on met2.
 The cause is the one that stopped the higher reserves: the ACS's cell
 density (68%) leaves its gcells without the met1 tracks that its pins and
 local wires need.
+
+At iteration 22 the remaining 152 were 88 met1 shorts, 35 met1 spacing,
+17 met2 shorts, 11 met2 spacing and one mcon cut spacing. The 24th and
+last iteration was running when this was written; the final stage, GDS and
+the full sign-off run were queued behind it.
