@@ -32,9 +32,14 @@ grt 6                  cecbb38   global route  --         --         --      498
 grt 6b                 74c5e4c   global route  --         --         --      29        --     --              place_route_6.rst
 grt 6d                 74634d0   global route  --         --         --      43        --     --              place_route_6.rst
 route 6 (unfinished)   d66ba3e   detail route  --         --         --      --        2,770  --              place_route_6.rst
+grt 7a (stopped)       bf8969a   global route  --         --         --      6,025     --     --              route_6e.rst
+grt 7b (stopped)       bf8969a   global route  --         --         --      3,483     --     --              route_6e.rst
+route 6e               fe9d01d   detail route  --         --         --      --        152    --              route_6e.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
-Route 6 had not ended when this table was written: its DRC figure is the
-router's count after its tenth iteration of 24. Areas count standard cells
+Route 6 was stopped with its session: its DRC figure is the router's count
+after its tenth iteration of 24. Grt 7a and 7b were stopped after 25 extra
+iterations, with the overflow of that iteration. Route 6e's figure is the
+router's count after its 23rd iteration. Areas count standard cells
 and the eight macros (1,525,700 um2). The
 placed figures include taps and repair buffers.
