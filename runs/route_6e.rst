@@ -81,3 +81,42 @@ At iteration 22 the remaining 152 were 88 met1 shorts, 35 met1 spacing,
 17 met2 shorts, 11 met2 spacing and one mcon cut spacing. The 24th and
 last iteration was running when this was written; the final stage, GDS and
 the full sign-off run were queued behind it.
+
+Sign-off groups on the clock-tree netlist
+-----------------------------------------
+
+While the router ran, the groups that need no routed layout were run on the
+clock-tree database of cts 6 with its nets renamed by flow/unique_names.tcl
+(``signoff run ... -D final=4_cts_named``, commit fe9d01d). The first
+attempt, without the renaming, ended at Yosys::
+
+    ERROR: Cannot add cell `\clock_balance90614' because a signal with the
+    same name was already created
+
+and the scan shift simulation stopped at Icarus the same way: 1,444 nets
+from the clock balancing and gate splitting carried an instance's name.
+With the renaming:
+
+==========  ======  ===============================================
+check       result  figures
+==========  ======  ===============================================
+lock        PASS
+design      PASS    14 of 14
+bench       PASS    16 of 16; 4 cycles a symbol, latency 2,574
+coverage    PASS
+mutants     PASS    the five source groups took 4 min 40 s on 8 cores
+size        PASS    105,340 cells
+equiv       PASS
+rtl         PASS    750 of 22,607 compare points on 20,000 random
+                    cycles (note), the rest by proof
+structure   PASS
+crossings   PASS
+gatesim     PASS    24 of 24 items, 356 s
+==========  ======  ===============================================
+
+The scan shift simulation (flow/scan_shift_sim.py) on the same database
+passed through all eight chains (919 to 920 flops) in 845 s. A GDS
+streamed from the unrouted database took 800 s in drc and 478 s in lvs;
+their failures (nwell and hvtp gaps where no fill stood, every signal
+open) are those of an unrouted, unfilled layout and are not figures of the
+design.

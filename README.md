@@ -63,15 +63,22 @@ RTL in Icarus, no unknown control output) and the scan shift simulation
 Open: global routing without overflow (43 in one gcell beside the ACS), the
 setup miss after the tree (-0.168 ns, from each ACS state's index register
 on the free clock to its gated metric registers), a clock insertion within
-3.5 ns (best 4.617 ns), detailed routing to a clean result (the router's
-met1 was crowded: 85,723 violations after its second iteration, 60,000 of
-them met1 shorts, with global-route reserves of 0.3 and 0.2 on met1 and
-met2; 2,770 after the tenth), antenna repair (off: its incremental global route did not end within
-25 minutes, and on the global-routed database it stopped with GRT-0183),
-fill, GDS, IR drop, the full `signoff` run with its pending list, and
-`make signoff` on a routed design. The cell count is 2.8 times the planned
-estimate. Six mutants survive the default draw, each with its reason in
-runs/mutants.rst.
+3.5 ns (best 4.617 ns), detailed routing to a clean result (152 violations
+after the 23rd iteration of route 6e, nearly all met1 and met2 in the ACS,
+whose cells fill 68% of their area; higher met1 and met2 reserves moved
+the overflow into global routing instead), antenna repair (off: its
+incremental global route did not end within 25 minutes, and on the
+global-routed database it stopped with GRT-0183), the routed ECO round,
+extracted timing per mode and corner, IR drop, the full `signoff` run on
+the routed design with its pending list, and `make signoff` from a clean
+checkout. The cell count is 2.8 times the planned estimate. Six mutants
+survive the default draw, each with its reason in runs/mutants.rst.
+
+The sign-off groups that need no layout pass on the netlist of the clock-tree
+database with its nets renamed as the final stage renames them (lock,
+design, bench, coverage, mutants, size, equiv, rtl, structure, crossings,
+gatesim; runs/route_6e.rst). Routing leaves that netlist unchanged, apart
+from fill.
 
 ## Use
 
