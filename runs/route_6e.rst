@@ -105,7 +105,7 @@ design      PASS    14 of 14
 bench       PASS    16 of 16; 4 cycles a symbol, latency 2,574
 coverage    PASS
 mutants     PASS    the five source groups took 4 min 40 s on 8 cores
-size        PASS    105,340 cells
+size        PASS    synth_cells 1.0534e+05
 equiv       PASS
 rtl         PASS    750 of 22,607 compare points on 20,000 random
                     cycles (note), the rest by proof
