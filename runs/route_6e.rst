@@ -78,9 +78,14 @@ density (68%) leaves its gcells without the met1 tracks that its pins and
 local wires need.
 
 At iteration 22 the remaining 152 were 88 met1 shorts, 35 met1 spacing,
-17 met2 shorts, 11 met2 spacing and one mcon cut spacing. The 24th and
-last iteration was running when this was written; the final stage, GDS and
-the full sign-off run were queued behind it.
+17 met2 shorts, 11 met2 spacing and one mcon cut spacing. Iteration 23 ran
+103.5 minutes on one thread (CPU 112 minutes) and left the same 152. The
+router then began a 25th pass (its iteration 24, the last with
+``-droute_end_iter 24``), which was still running when the session
+stopped, so no routed database exists from this run either; the final
+stage, GDS and the full sign-off run, queued behind it, did not start.
+The next trial has to remove the cause (the ACS density) rather than give
+the router more time: the last 150 violations cost it over two hours.
 
 Sign-off groups on the clock-tree netlist
 -----------------------------------------

@@ -20,7 +20,8 @@ floorplan, 74634d0 for its global route, fe9d01d for detailed routing) was
 placed, given its clock tree, routed globally with 43 overflow left in one
 gcell beside the ACS, and routed in detail on 14 threads (route 6e,
 runs/route_6e.rst). The router's violations fell from 128,471 to 152
-after its 23rd iteration of 24, slowly from the 15th on; 306 of the 326
+after its 23rd iteration, slowly from the 15th on, and its last pass had
+not ended when the session stopped, so no routed database exists; 306 of the 326
 after iteration 15 lie in the ACS, whose cells fill 68% of their area. Raising the global-route
 reserves on met1 and met2 (grt 7a, 7b) made the ACS overflow in global
 routing instead, so the next trial spreads the ACS.
