@@ -34,7 +34,7 @@ grt 6d                 74634d0   global route  --         --         --      43 
 route 6 (unfinished)   d66ba3e   detail route  --         --         --      --        2,770  --              place_route_6.rst
 grt 7a (stopped)       bf8969a   global route  --         --         --      6,025     --     --              route_6e.rst
 grt 7b (stopped)       bf8969a   global route  --         --         --      3,483     --     --              route_6e.rst
-route 6e (unfinished)   fe9d01d   detail route  --         --         --      --        152    --              route_6e.rst
+route 6e (unfinished)  fe9d01d   detail route  --         --         --      --        152    --              route_6e.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
