@@ -84,6 +84,15 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# The placer's timing-driven passes run repair_design on the spread-out
+# placement of their iteration. With their changes kept, trial 6's second
+# pass (at overflow 0.19, wire length 1.7 times the final one) resized
+# 24,004 cells and inserted 64,213 buffers, +438,554 um2 (+55% of the cells'
+# area), and the placer then diverged and stopped at overflow 0.14: the
+# south band ended at 60 to 74% cell density against the target of 50%, the
+# ACS box at 68%. With 0 the passes only weight the nets, and the buffers
+# come from repair_design on the placed cells.
+export GPL_KEEP_OVERFLOW = 0
 
 # Scan chains are stitched by location after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -196,7 +205,7 @@ floorplan_settings = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_GAP MA
 pdn_inputs = $(PDN_TCL)
 place_inputs = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) \
 	$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
-place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN NUM_CORES
+place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW NUM_CORES
 cts_inputs = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CPMD_FUNC_SDC)
 cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 	CPMD_GATE_SPLIT_SIZE CPMD_GATE_SPLIT_DIAMETER \
