@@ -43,6 +43,7 @@ proc cpmd_eco_extract {label} {
     utl::error FLW 932 "Routed ECO: extraction wrote no SPEF (see $base.log)"
   }
   read_spef $base.spef
+  set ::cpmd_eco_spef $base.spef
   file delete $base.odb
 }
 
@@ -104,13 +105,36 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   set before [cpmd_eco_state $block]
 
+  # Parasitics for the repair
+  # After -start_incremental the resizer builds each net's tree from its
+  # global route, which no longer matches the detailed route, and stopped
+  # with RSZ-0074 (a route to 1 of 11 pins). Nets that the repair makes or
+  # changes get placement estimates; every other net keeps its extracted
+  # values.
+  estimate_parasitics -placement
+  read_spef $::cpmd_eco_spef
+
   # Repair with the extracted parasitics, with the kit's unusable cells barred
   if {$timing} {
     if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
       set_dont_use $::env(DONT_USE_CELLS)
     }
-    repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(CPMD_ECO_HOLD_MARGIN) \
-      -repair_tns 100 -verbose
+    # Slew and capacitance first: the routed design had 9,043 pins over the
+    # slew limit at the slow corner, on nets that global routing detoured
+    repair_design -verbose
+    # Setup without new buffers: with the detailed routes in place,
+    # rebuffering builds its trees from global routes that no longer reach
+    # every pin, and stopped the stage (RSZ-0074, GRT-0703). A repair that
+    # still stops is reported, and the round goes on with what it changed.
+    if {[catch {repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning \
+          -repair_tns 100 -verbose} message]} {
+      puts $report "ECO round $round: setup repair stopped: $message"
+      utl::warn FLW 933 "Routed ECO: setup repair stopped: $message"
+    }
+    if {[catch {repair_timing -hold -hold_margin $::env(CPMD_ECO_HOLD_MARGIN) -verbose} message]} {
+      puts $report "ECO round $round: hold repair stopped: $message"
+      utl::warn FLW 934 "Routed ECO: hold repair stopped: $message"
+    }
   }
 
   # Legalize the new and resized cells only
@@ -137,6 +161,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Drop the wires of every net whose pins changed or moved
   set nets [dict create]
   set changed 0
+  set changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -144,6 +169,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       continue
     }
     incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -151,6 +177,54 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
     }
   }
+  # Cells beside a new, resized or moved one can lose the access to their
+  # pins that their old wires used: the first routed ECO stopped with
+  # DRT-1231 on a reset pin whose net it had not touched. The nets of every
+  # cell within two sites of a changed one are routed again too.
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.92 * $dbu)}]
+  set bucket [expr {20 * $dbu}]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+        dict lappend grid $bx,$by $inst
+      }
+    }
+  }
+  set neighbours 0
+  foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set lx [expr {[$box xMin] - $margin}]
+    set ly [expr {[$box yMin] - $margin}]
+    set ux [expr {[$box xMax] + $margin}]
+    set uy [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$lx / $bucket}]} {$bx <= $ux / $bucket} {incr bx} {
+      for {set by [expr {$ly / $bucket}]} {$by <= $uy / $bucket} {incr by} {
+        if {![dict exists $grid $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $grid $bx,$by] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $lx || [$obox xMin] > $ux || [$obox yMax] < $ly || [$obox yMin] > $uy
+              || [[$other getMaster] isBlock]} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+                && ![dict exists $nets [$net getName]]} {
+              dict set nets [$net getName] $net
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+  puts $report "ECO round $round: $neighbours more nets of the cells beside them"
+  flush $report
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -164,7 +238,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental -allow_congestion
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(CPMD_ECO_ROUTE_ITERATIONS) -or_seed 1 -verbose 1]
-  detailed_route {*}$route_args
+  # A pin that still has no access point (DRT-1231) loses its net's wires
+  # and the route starts again, three times at most; the pin is read from
+  # the stage's log, where the router names it.
+  set tries 0
+  while {[catch {detailed_route {*}$route_args} message]} {
+    incr tries
+    set pin ""
+    set log $::env(LOG_DIR)/6_report.tmp.log
+    if {[file exists $log]} {
+      set stream [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+      set pin [lindex $pins end]
+    }
+    if {$tries > 3 || ![string match *DRT-1231* $message] || $pin eq ""} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$message (no instance for pin $pin)"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "ECO round $round: $pin had no access point; [$net getName] routed again"
+    flush $report
+  }
 
   # Diodes on the nets that still break an antenna rule
   # On the global-routed database the repair stopped with GRT-0183 (heap

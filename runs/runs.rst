@@ -35,11 +35,26 @@ route 6 (unfinished)   d66ba3e   detail route  --         --         --      -- 
 grt 7a (stopped)       bf8969a   global route  --         --         --      6,025     --     --              route_6e.rst
 grt 7b (stopped)       bf8969a   global route  --         --         --      3,483     --     --              route_6e.rst
 route 6e (unfinished)  fe9d01d   detail route  --         --         --      --        152    --              route_6e.rst
+place 8                3ca02d3   placement     --         --         --      --        --     2,250,134       trial_8.rst
+cts 8                  3ca02d3   clock tree    -0.270     -3.894     +0.042  --        --     --              trial_8.rst
+grt 8a                 3ca02d3   global route  -2.927     -387.834   +0.003  19        --     --              trial_8.rst
+grt 8b (stopped)       3ca02d3   global route  --         --         --      727       --     --              trial_8.rst
+grt 8c                 3ca02d3   global route  -2.927     -387.834   +0.003  19        --     --              trial_8.rst
+place 9a (failed)      3ca02d3   placement     --         --         --      --        --     --              trial_8.rst
+cts 9                  3ca02d3   clock tree    -1.907     -416.608   +0.029  --        --     --              trial_8.rst
+grt 9 (stopped)        3ca02d3   global route  --         --         --      1,125     --     --              trial_8.rst
+route 8a               3ca02d3   detail route  --         --         --      --        0      --              trial_8.rst
+final 8                3ca02d3   sign-off      -3.854     -558.6     +0.019  --        0      871,356         trial_8.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
 after its tenth iteration of 24. Grt 7a and 7b were stopped after 25 extra
 iterations, with the overflow of that iteration. Route 6e's figure is the
 router's count after its 23rd iteration. Areas count standard cells
-and the eight macros (1,525,700 um2). The
+and the eight macros (1,525,700 um2), except final 8's, which is the
+sign-off's cell_area_um2 figure. Place 8's area is that of global placement
+(taps, no repair buffers). Grt 8b's overflow is that of its 35th extra
+iteration, grt 9's of its 15th. Final 8's figures are sign-off's at the
+slow corner in the func mode (TNS is the sum over the failing endpoints),
+hold at the fast corner; its DRC is sign-off's drc and routing groups. The
 placed figures include taps and repair buffers.

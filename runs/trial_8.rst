@@ -150,3 +150,79 @@ stage reads them: slow corner setup WNS -2.941 ns, TNS -375.694 ns; slow
 hold +0.214 ns; fast setup +3.449 ns; fast hold -0.032 ns (TNS -0.124
 ns); 801 nets break an antenna rule. The routed picture is
 doc/images/cpmd_routed.png.
+
+Sign-off run (signoff 8)
+------------------------
+
+``signoff run signoff/cpmd.toml -j 6 --record`` on the GDS and database of
+final 8, started 07:50 and ended 08:16 (26 minutes; drc the longest at
+1,567 s into the run). Verdict: ``SIGNOFF FAIL cpmd (not signed off): 25
+passed; failed: antenna, slack, clocks, electrical``. Excerpts:
+
+::
+
+    slack | setup/func/ss_100C_1v60 | fail | -3.8539 ns (at least 0), u_trellis/decision_valid$_DFF_PN0_/Q to clock_gate_copy_124/GATE; 608 of 16058 endpoints miss, by 558.6 ns in all
+    slack | setup/func/tt_025C_1v80 | pass | 2.1355 ns
+    slack | setup/func/ff_n40C_1v95 | pass | 3.6244 ns
+    slack | hold/func/ss_100C_1v60 | pass | 0.21559 ns
+    slack | hold/func/tt_025C_1v80 | pass | 0.033086 ns
+    slack | hold/func/ff_n40C_1v95 | pass | 0.019447 ns
+    slack | setup/shift/ss_100C_1v60 | pass | 13.472 ns
+    slack | hold/shift/ss_100C_1v60 | fail | -0.11382 ns, scan_in[6] to u_correlator_0/fine_re[52]$_DFF_P_/SCD
+    slack | hold/shift/tt_025C_1v80 | fail | -0.099669 ns
+    slack | hold/shift/ff_n40C_1v95 | fail | -0.057989 ns
+    ir | drop/VDD | pass | 0.028944 % (at most 3), 0.521 mV
+    ir | drop/VSS | pass | 0.025889 % (at most 3), 0.466 mV
+    drc | deck | pass | ran 236 KLayout rules
+    lvs | top/cpmd | pass | compared 468895 instances, 114475 nets and 140 ports
+    routing | rules | pass | 0 violations
+    clocks | slew/func/tt_025C_1v80 | fail | 1406.4 ps (at most 150), u_apb/apb_prdata[2]$_DFFE_PN0P_/CLK; 5471 of 7354 pins over
+    clocks | tree/func | fail | pclk: drives 56 registers with no tree between
+    electrical | slew/func/ss_100C_1v60 | fail | 9043 pins over; worst clock_gate_copy_139/GATE 10.89 ns (at most 0.5)
+    electrical | capacitance/func/ss_100C_1v60 | fail | 66 pins over; worst u_history/_1261_/X 1190 fF (at most 194.1)
+    electrical | port_buffers | fail | 1 ports meet logic with no buffer or pad between: pclk
+    antenna | nets | fail | 801 nets break an antenna rule
+    size | cells | pass | 1.0113e+05 cells (at most 1.11e+05), buffers and ties aside
+
+Figures: die 4.9184e+06 um2, core 4.8251e+06 um2, cells 871,356 um2, wire
+5,484,200 um, power 114.86 mW (typical corner, workload). The same run
+with signoff/pending in place was repeated to read its verdict (signoff
+8b, below).
+
+Own checks on final 8: flow/scan_shift_sim.py shifted a pattern through
+all eight chains of the final netlist (919 to 920 flops, PASS, 225 s);
+flow/check_clock_tree.py with the extracted SPEF: insertion 4.695 ns slow
+(FAIL), 1.835 ns fast; skew 0.751 ns slow (FAIL), 0.342 ns fast.
+
+Routed ECO attempts
+-------------------
+
+Each attempt ran the final stage again on route 8a in a build folder of
+its own, with ``CPMD_ECO_ROUNDS = 1``:
+
+1. flow/eco.tcl as committed (repair_timing -setup -hold after
+   ``global_route -start_incremental``): stopped with RSZ-0074 (``Failed to
+   build tree from global routes for pin 'u_trellis/load_slew104697/X' ...
+   found route to 1 pins, expected 11``).
+2. Placement estimates for changed nets (``estimate_parasitics -placement``
+   then the extracted SPEF again), repair_design first, then setup without
+   buffering or cloning: repair_design repaired 1,767 nets (1,530 resized,
+   175 buffers; WNS -1.473 ns after it), setup repair stopped with GRT-0703
+   (``No segment was found in the routing that connects to the pin
+   position``) and the script went on; 20 hold buffers; the detailed route
+   of the 5,173 changed nets stopped with ``DRT-1231 Pin
+   u_survivor/read_address\[4\]$_DFFE_PN0P_/RESET_B does not have access
+   point``, on a net that the round had not touched.
+3. Setup by sizing alone before the incremental window (-skip_buffering,
+   -skip_gate_cloning, -skip_pin_swap, -skip_buffer_removal): repair_timing
+   crashed (signal 11 in ``rsz::Resizer::repairSetup``).
+4. Attempt 2 with the nets of every cell within two sites of a changed one
+   routed again too (13,278 more nets, 18,451 in all), and a retry that
+   drops the wires of a pin that the router names in DRT-1231.
+
+Signoff 8b, the same run with signoff/pending in place (09:05 to 09:38,
+``-j 6 --record``, figures equal to signoff 8's):
+
+::
+
+    SIGNOFF OPEN cpmd (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
