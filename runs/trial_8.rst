@@ -226,3 +226,12 @@ Signoff 8b, the same run with signoff/pending in place (09:05 to 09:38,
 ::
 
     SIGNOFF OPEN cpmd (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+   Attempt 4 got through pin access without DRT-1231. Its detailed route
+   (8 threads, the final stage's count) fell from 80,142 violations after
+   its first iteration to 29,432, 24,927, 12,406, 6,578, 4,255, 3,044,
+   2,548, 2,361, 2,158 and 1,767 after the eleventh (the tenth and
+   eleventh took 9 and 17 minutes); it was stopped at 10:13 to land the
+   session, so it has no database and no sign-off figures. Its
+   repair_design had repaired 1,767 nets before the route (WNS -1.473 ns
+   with placement estimates on the changed nets).
