@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
 
 .PHONY: all macros synth floorplan place check-floorplan cts check-clock-tree grt check-clock-tree-routed \
-	route final gds clean \
+	route final gds clean check-power-sources \
 	model cases check-cases bench bench-lanes64 early ci reset-x scan-shift check-clock-tree-final signoff
 
 all: place check-floorplan
@@ -89,6 +89,11 @@ check-clock-tree-final: gds
 	openroad -python -exit -no_splash flow/check_clock_tree.py --odb $(RESULTS_DIR)/6_final.odb \
 		--parasitics spef --spef $(RESULTS_DIR)/6_final.spef
 
+# Supply feed points of the sign-off configuration
+check-power-sources: gds
+	openroad -python -exit -no_splash flow/power_sources.py --odb $(RESULTS_DIR)/6_final.odb \
+		--out signoff/cpmd_power.toml --check
+
 # Scan shift through every chain of the final netlist
 scan-shift: gds
 	python3 flow/scan_shift_sim.py --odb $(RESULTS_DIR)/6_final.odb \
@@ -99,7 +104,7 @@ reset-x:
 	python3 tb/run_reset_x.py --out $(BUILD_DIR)/reset_x
 
 # Everything from a clean checkout, then the sign-off command
-signoff: check-cases check-floorplan check-clock-tree-final scan-shift reset-x
+signoff: check-cases check-floorplan check-clock-tree-final check-power-sources scan-shift reset-x
 	signoff run signoff/cpmd.toml -j 8
 
 clean:

@@ -621,16 +621,59 @@ north band, lower row  four macros in MX, pins facing north into the channel
 columns                column 0 (west): snapshot (top) and quality (bottom);
                        columns 1 to 3: ring pairs 0 to 2, even macro on top;
                        a gap of at least 60 um west of every column
-south band, west       sample input and the correlators' shared broadcast
-south band, middle     trellis: the compare array at the centre, each correlator
-                       with its lanes around it
-south band, east       output halves and packing, near the decision pins
-south band, south      APB slave and registers (``pclk``)
+south band             seven columns from west to east, given below
 =====================  ===========================================================
+
+South band
+~~~~~~~~~~
+
+The south band is laid out by data flow. Samples enter on the west edge and
+decisions leave on the east edge. Each correlator sends its 384-bit quarter
+word to all eight lanes of its symbol, and every lane sends two candidate
+metrics to the compare array and takes two path metrics and a tail back, so
+the compare array (ACS) and the rest of the trellis sit in the middle, with
+the lanes of symbols 0 and 1 on its west side, the lanes of symbols 2 and 3
+on its east side, and each correlator beside its own lanes.
+
+============  ===================================  ==========================
+column        contents                             fill at placement
+============  ===================================  ==========================
+west          sample input (north), APB slave and  at most 50%
+              registers (south, beside the APB
+              pins)
+correlators   correlator 0 (north), 1 (south)      at most 50%
+lanes         lanes of symbol 0 (north), 1 (south) at most 50%
+middle        ACS and trellis control, a sixth of  at most 35%
+              the band's height clear above and
+              below
+lanes         lanes of symbol 2 (north), 3 (south) at most 50%
+correlators   correlator 2 (north), 3 (south)      at most 50%
+east          output halves and packing            at most 50%
+============  ===================================  ==========================
+
+Each column is as wide as its cells need at the given fill, counting 35% of
+growth from scan, repair and the clock tree over the synthesized area. The
+width left over is shared out in proportion, and 15 um separate the columns.
+The ACS is filled less because its pins are about twice as dense as those of
+the other units and every lane's metrics converge on it. Its clear strips
+above and below let its wires leave on all four sides, and the gaps on both
+sides of macro column 2, above it, lead its decisions north to the survivor
+unit. The areas hold their cells only during global placement, so that
+repair, clock and antenna cells are placed where their nets need them. The
+metric snapshot registers and the survivor unit's count-cycle queue take
+free rows between the columns.
+
+In the south band the met4 straps stand 108.56 um apart instead of 27.14 um.
+Each strap drops a via stack to every row's met1 rail, and those stacks
+block met2 and met3, while a met1 rail that carries about 0.1 uA/um drops
+only 0.04 mV between straps at that pitch. Straps that continue north
+through a gap between macro columns keep their upper part.
 
 Samples enter on the west edge, decisions leave on the east edge, APB and the
 test ports sit on the south edge, and ``core_clk`` and ``core_rst_n`` enter at
 the southwest corner. Signals route on met1 to met4; the power grid uses met4
 (vertical) and met5 (horizontal), and the met5 straps cross the macros onto
 their ``vccd1`` and ``vssd1`` rings. Static IR drop must stay within 3% on
-each rail, counting 4 mW for each macro.
+each rail, counting 4 mW for each macro. The parent feeds both rails at the
+west and east ends of every met5 strap, since it has no metal above met5 to
+cross the block with, and the drop is judged from those points.

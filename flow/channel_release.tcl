@@ -1,16 +1,23 @@
-# Channel release
+# Region release
 
-# Remove the channel region once global placement has kept the survivor and
-# history units in the channel and everything else out. Repair, clock and
-# antenna cells join no group; with the region left in place, the legalizer
-# would push those of the channel's nets out into the gaps.
+# Remove the channel and south band regions once global placement has put
+# each unit in its area. Repair, clock and antenna cells join no group;
+# with the regions left in place, the legalizer would push those of the
+# units' nets out into the gaps.
 set block [ord::get_db_block]
-set region [$block findRegion channel_units]
-if {$region eq "NULL"} {
-  utl::error FLW 920 "Channel release: no channel region in the placed design."
+set released 0
+foreach region [$block getRegions] {
+  set name [$region getName]
+  set group [$block findGroup $name]
+  set members 0
+  if {$group ne "NULL"} {
+    set members [llength [$group getInsts]]
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  puts "Region release: $name removed, $members cells free"
+  incr released
 }
-set group [$block findGroup channel_units]
-set members [llength [$group getInsts]]
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
-puts "Channel release: region removed, $members cells free"
+if {[$block findRegion channel_units] ne "NULL" || $released < 2} {
+  utl::error FLW 920 "Region release: expected the channel and south band regions, removed $released."
+}

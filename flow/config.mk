@@ -69,6 +69,7 @@ export MACRO_CHANNEL = 150
 export MACRO_HALO = 10
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_trim.tcl
 
 # Scan flops go in once the floorplan exists, before the power grid
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -149,11 +150,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # cells fill 68% of the area, and most were horizontal: the reserves cannot
 # rise until the ACS is spread. met3 and met4 keep 0.05, which cleared the three gcells
 # beside the ACS that overflowed at 0.1.
-export CPMD_GRT_ADJUSTMENT ?= met1 0.3 met2 0.2 met3 0.05 met4 0.05
+export CPMD_GRT_ADJUSTMENT ?= met1 0.4 met2 0.3 met3 0.05 met4 0.05
 # Antenna repair at global route (flow/route.tcl). Off: with overflow it
 # did not end within 25 minutes, and on the global-routed database it
 # stopped with GRT-0183; flow/eco.tcl repairs on the routed database.
-export CPMD_GRT_ANTENNAS ?= 0
+export CPMD_GRT_ANTENNAS ?= 1
 
 # Detailed routing
 # Iterations are bounded so that a run that does not converge still writes
@@ -202,7 +203,7 @@ synth_settings = SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE A
 floorplan_inputs = $(POST_FLOORPLAN_TCL) $(POST_MACRO_PLACE_TCL) $(ADDITIONAL_LEFS)
 floorplan_settings = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_GAP MACRO_CHANNEL \
 	MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS SLOW_LIB_FILES FAST_LIB_FILES
-pdn_inputs = $(PDN_TCL)
+pdn_inputs = $(PDN_TCL) $(POST_PDN_TCL)
 place_inputs = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) \
 	$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW NUM_CORES

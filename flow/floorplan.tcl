@@ -267,6 +267,163 @@ if {$members == 0} {
 }
 puts [format "Floorplan: channel region (%.2f %.2f %.2f %.2f) holds %d cells" {*}$channel_box $members]
 
+# Lay out the south band by data flow
+# Samples enter on the west edge and decisions leave on the east edge. Each
+# correlator feeds its 384-bit quarter word to its eight lanes, and every
+# lane trades metrics with the ACS, so the ACS sits in the middle with the
+# lanes of symbols 0 and 1 on its west side and those of 2 and 3 on its east
+# side, each correlator beside its lanes. Left to itself, the placer drew
+# the ACS, its lanes and the output into one knot against the lower macro
+# row, and global routing detoured the nets round it. Exclusive regions
+# hold each unit in its area during global placement only;
+# flow/channel_release.tcl removes them before repair.
+set band_lx $core_lx
+set band_ux $core_ux
+set band_ly $core_ly
+set band_uy [expr {$lower_y - $halo}]
+set band_height [expr {$band_uy - $band_ly}]
+
+# Match the cells of each unit
+proc south_unit {name} {
+  if {[regexp {^u_input[./]} $name]} {
+    return input
+  }
+  if {[regexp {^u_(apb|registers)[./]} $name]} {
+    return apb
+  }
+  if {[regexp {^u_correlator_(\d)[./]} $name -> symbol]} {
+    return correlator_$symbol
+  }
+  if {[regexp {^u_trellis[./]g_lanes_\d+\.g_symbol\\?\[(\d)\\?\]} $name -> symbol]} {
+    return lanes_$symbol
+  }
+  if {[regexp {^u_trellis[./]} $name]} {
+    return acs
+  }
+  if {[regexp {^u_output[./]} $name]} {
+    return output
+  }
+  return ""
+}
+set unit_area [dict create]
+set unit_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set unit [south_unit [$inst getName]]
+  if {$unit eq ""} {
+    continue
+  }
+  dict lappend unit_cells $unit $inst
+  if {![dict exists $unit_area $unit]} {
+    dict set unit_area $unit 0.0
+  }
+  dict set unit_area $unit [expr {[dict get $unit_area $unit]
+    + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+foreach unit {input apb correlator_0 correlator_1 correlator_2 correlator_3
+              lanes_0 lanes_1 lanes_2 lanes_3 acs output} {
+  if {![dict exists $unit_area $unit]} {
+    utl::error FLW 909 "South band unit $unit has no cells."
+  }
+}
+
+# Size the columns from the cells
+# Scan flops, repair and the tree add about 35% to the synthesized area.
+# The units fill their columns to half at most, and the ACS to 35%, since
+# its pins are twice as dense and every lane's metrics converge on it. The
+# ACS keeps a sixth of the band clear above and below, so that its wires
+# can leave it on all four sides. Whatever width is left over spreads the
+# columns evenly.
+set growth 1.35
+set unit_density 0.5
+set acs_density 0.35
+set acs_margin [expr {$band_height / 6.0}]
+set column_gap 15.0
+set columns {
+  west {input apb}
+  correlators_west {correlator_0 correlator_1}
+  lanes_west {lanes_0 lanes_1}
+  acs {acs}
+  lanes_east {lanes_2 lanes_3}
+  correlators_east {correlator_2 correlator_3}
+  east {output}
+}
+set widths {}
+foreach {column units} $columns {
+  set area 0.0
+  foreach unit $units {
+    set area [expr {$area + [dict get $unit_area $unit] * $growth}]
+  }
+  if {$column eq "acs"} {
+    set width [expr {$area / $acs_density / ($band_height - 2 * $acs_margin)}]
+  } else {
+    set width [expr {$area / $unit_density / $band_height}]
+  }
+  lappend widths $width
+}
+set gaps [expr {$column_gap * ([llength $widths] - 1)}]
+set scale [expr {($band_ux - $band_lx - $gaps) / [tcl::mathop::+ {*}$widths]}]
+if {$scale < 1.0} {
+  utl::error FLW 910 [format "South band units need %.0f um of width, the band has %.0f." \
+    [expr {[tcl::mathop::+ {*}$widths] + $gaps}] [expr {$band_ux - $band_lx}]]
+}
+
+# Cut each column into unit areas
+# Symbol 0 and 2 take the north half of their columns. The APB slave and
+# registers take the south end of the west column, beside their pins, and
+# the sample input the rest.
+set areas {}
+set x $band_lx
+foreach {column units} $columns width $widths {
+  set x_end [expr {$x + $width * $scale}]
+  set split [expr {$band_ly + $band_height / 2.0}]
+  switch $column {
+    west {
+      set apb_height [expr {[dict get $unit_area apb] * $growth / $unit_density / ($width * $scale)}]
+      set split [expr {$band_ly + max($apb_height, 4 * $row_height)}]
+      lappend areas input [list $x $split $x_end $band_uy]
+      lappend areas apb [list $x $band_ly $x_end $split]
+    }
+    acs {
+      lappend areas acs [list $x [expr {$band_ly + $acs_margin}] $x_end [expr {$band_uy - $acs_margin}]]
+    }
+    east {
+      lappend areas output [list $x $band_ly $x_end $band_uy]
+    }
+    default {
+      lassign $units north south
+      lappend areas $north [list $x $split $x_end $band_uy]
+      lappend areas $south [list $x $band_ly $x_end $split]
+    }
+  }
+  set x [expr {$x_end + $column_gap}]
+}
+
+# Fence each unit
+# Boxes snap to sites and rows, and the areas that touch each other inside
+# a column give up half a row each.
+foreach {unit box} $areas {
+  lassign $box lx ly ux uy
+  set lx [expr {ceil(($lx - $core_lx) / $site_width) * $site_width + $core_lx}]
+  set ux [expr {floor(($ux - $core_lx) / $site_width) * $site_width + $core_lx}]
+  set ly [expr {ceil(($ly - $core_ly) / $row_height) * $row_height + $core_ly}]
+  set uy [expr {floor(($uy - $core_ly) / $row_height) * $row_height + $core_ly}]
+  set region [odb::dbRegion_create $block south_$unit]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $lx $ly $ux $uy] {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region south_$unit]
+  foreach inst [dict get $unit_cells $unit] {
+    $group addInst $inst
+  }
+  set cells [expr {[dict get $unit_area $unit] * $growth}]
+  puts [format "Floorplan: %-13s (%7.2f %6.2f %7.2f %6.2f) %5d cells, %3.0f%% full with growth" \
+    $unit $lx $ly $ux $uy [llength [dict get $unit_cells $unit]] \
+    [expr {100.0 * $cells / (($ux - $lx) * ($uy - $ly))}]]
+}
+
 # Assign the pins to edges
 set south_band [expr {$lower_y - $halo}]
 set corner 40

@@ -88,3 +88,8 @@ max = 2600
 figure = "macro_area_um2"
 min = 1525000
 max = 1526500
+
+# outline at RTL freeze: 45% starting utilization of a 1.6:1 core, die 2,796.22 x 1,758.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 4925000

@@ -1,6 +1,6 @@
 # CPMD detector sign-off
 
-include = "signoff/cpmd.limits.toml"
+include = ["signoff/cpmd.limits.toml", "signoff/cpmd_power.toml"]
 design = "design.json"
 # 105,000 cells and eight macros: every tool gets three times its time-out
 patience = 3
