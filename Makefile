@@ -104,7 +104,7 @@ reset-x:
 	python3 tb/run_reset_x.py --out $(BUILD_DIR)/reset_x
 
 # Everything from a clean checkout, then the sign-off command
-signoff: check-cases check-floorplan check-clock-tree-final check-power-sources scan-shift reset-x
+signoff: check-cases check-floorplan check-clock-tree-final check-power-sources scan-shift reset-x check-views
 	signoff run signoff/cpmd.toml -j 8
 
 clean:
@@ -138,3 +138,6 @@ early: place
 # Continuous integration
 ci: check-cases bench bench-lanes64 reset-x check-floorplan early
 
+
+# Hand-off views
+include flow/views.mk
