@@ -125,3 +125,57 @@ V8     low       Reference phases in 32nds merge some symbol      The model's er
                  combinations (36 distinct pairs for k = 4), a    floating-point detector that uses the exact
                  loss that the 0.5% figure does not cover.        phases.
 =====  ========  ===============================================  ===============================================  ==============================================
+
+Floorplan revision review
+-------------------------
+
+The south band's layout by units, the wider met4 strap pitch in the south
+band and the edge feed of the supplies were reviewed against the statement of
+work and the plan by one reviewer who had no part in them. The reviewer
+estimated the sizes from the plan (about 410,000 um² of cells), while the
+synthesized netlist has 645,490 um², so some of the figures below differ from
+the reviewer's. Each finding has its failing case, the change it led to, and
+the run that covers it.
+
+=====  ========  ===============================================  ===============================================  ==============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ==============================================
+FR1    high      The drop is judged against the whole 3% from     The integration notes give the block's drop      The sign-off IR check with the feed points of
+                 the strap ends, but the block's drop and the     with the feed at both ends of every met5         signoff/cpmd_power.toml (trial 8: 0.330% VDD,
+                 parent's grid add, and the strap geometry that   strap, the strap width, pitch and offset, and    0.326% VSS, 5.9 mV at 115 mW).
+                 the parent must meet is not stated.              the share that is left to the parent.
+FR2    high      Sharing the spare width stretches the columns,   The spare width stretches the columns by 14%,    Setup at the slow corner on the lane-to-ACS
+                 so the lane-to-ACS loop crosses 0.8 to 1.4 mm    not 68%, since the cells are larger than the     and ACS-to-lane paths after the tree, at
+                 in every cycle.                                  plan's estimate. Both loop directions are        global route and at sign-off.
+                                                                  register to register within one 12.8 ns cycle.
+FR3    medium    The correlator-to-lane and lane-to-ACS           Noted. The lanes' two tails are now stated.      Global route of trial 10: no gcell over
+                 boundaries carry about 800 and 700 horizontal                                                     capacity, demand per area in the trial's
+                 nets, near the met3 capacity of the ACS's                                                         record (met3 at 73% in the ACS area).
+                 height. A lane takes two tails, not one.
+FR4    medium    The ACS column is the widest, on the loop, and   The ACS area keeps its size, since its fill is   The placed picture by unit and the setup
+                 the clear strips above and below serve no        set by the area and its pins are the densest.    figures of FR2.
+                 named wires.                                     The strips carry the lanes' wires round the
+                                                                  area's corners and the decisions north.
+FR5    medium    The east units lie 2.9 to 3.3 mm from the clock  The clock tree has taps for the south band's     flow/check_clock_tree.py per branch, and the
+                 entry, as far as the macros, and gate enables    east half and the gates at the taps; the         setup checks of the clock gates' enables at
+                 cross 2.4 mm to gates that sit early in the      gates' enables are timed as setup checks.        sign-off.
+                 tree.
+FR6    medium    Traceback to reorder buffer, ring control to     No change. Every such path is one register to    Sign-off setup in every mode and corner.
+                 ``smp_ready`` and the sample broadcast to        register or port cycle, and the port budgets
+                 correlator 3 cross most of the die in one        stand.
+                 cycle.
+FR7    medium    Pin positions and layers are not given, and the  Pins are assigned to edges by group, and the     The floorplan check in CI (pin sides) and the
+                 APB pins cannot fit beside the west column.      placer spreads them along their whole edge.      port budgets at sign-off.
+FR8    medium    The derived sizes (outline, macro positions,     The specification gives the die, the macro       The floorplan check in CI, and the views'
+                 band height, column boxes) are missing.          positions and every area's box.                  LEF check of the die size.
+FR9    medium    Halos and keep-outs beside the macros are not    The specification states the 10 um halo and      The floorplan check in CI, and pin access and
+                 stated.                                          the gaps without rows.                           the router's violations at the macro pins.
+FR10   low       How the areas and their fills are held during    The specification says: exclusive regions        The placed picture and the density table of
+                 placement, and what holds after release, is      during global placement with one target          trial 10.
+                 not stated.                                      density, removed before repair.
+FR11   low       The eight chains are not assigned to areas or    No change. The chains are stitched by location   The scan shift simulation on the final
+                 domains.                                         after placement and have lockup latches where    netlist, and shift-mode hold at sign-off.
+                                                                  the clock changes.
+FR12   low       The rail current of 0.1 uA/um is not derived     The specification derives it from the            The sign-off IR check (FR1).
+                 from the workload's power.                       workload's 115 mW.
+=====  ========  ===============================================  ===============================================  ==============================================

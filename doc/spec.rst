@@ -630,7 +630,7 @@ South band
 The south band is laid out by data flow. Samples enter on the west edge and
 decisions leave on the east edge. Each correlator sends its 384-bit quarter
 word to all eight lanes of its symbol, and every lane sends two candidate
-metrics to the compare array and takes two path metrics and a tail back, so
+metrics to the compare array and takes two path metrics and two tails back, so
 the compare array (ACS) and the rest of the trellis sit in the middle, with
 the lanes of symbols 0 and 1 on its west side, the lanes of symbols 2 and 3
 on its east side, and each correlator beside its own lanes.
@@ -658,15 +658,53 @@ The ACS is filled less because its pins are about twice as dense as those of
 the other units and every lane's metrics converge on it. Its clear strips
 above and below let its wires leave on all four sides, and the gaps on both
 sides of macro column 2, above it, lead its decisions north to the survivor
-unit. The areas hold their cells only during global placement, so that
-repair, clock and antenna cells are placed where their nets need them. The
-metric snapshot registers and the survivor unit's count-cycle queue take
-free rows between the columns.
+unit.
+
+Each area is an exclusive placement region that holds its unit's cells
+during global placement only. The placer fills every region to the same
+target density of 50%, so a region that is larger than its cells need keeps
+free rows, and the fill at placement above is reached by the region's size.
+The regions are removed before repair, so that repair, clock and antenna
+cells are placed where their nets need them. The metric snapshot registers
+and the survivor unit's count-cycle queue belong to no area and take free
+rows between the columns. Rows end 10 um from every macro (the halo), and
+the gaps beside the macro columns hold no rows, so that the macros' west-edge
+pins, the straps and the clock trunk keep them.
+
+With the synthesized netlist of the RTL freeze the flow derives the areas
+below (um, lower left and upper right corner). The die is 2,796.22 by
+1,758.96 um, the core starts at 10.12, 10.88, and the south band ends at
+y 787.0, 10 um below the lower macro row. The fill is the cell density that
+trial 10 measured in each area on its placed database.
+
+============  ==================================  =================
+area          box                                 fill at placement
+============  ==================================  =================
+input         10.12, 209.44 to 116.84, 786.08     37%
+apb           10.12, 10.88 to 116.84, 206.72      47%
+correlator 0  132.02, 399.84 to 535.90, 786.08    41%
+correlator 1  132.02, 10.88 to 535.90, 397.12     40%
+lanes 0       551.54, 399.84 to 1061.22, 786.08   40%
+lanes 1       551.54, 10.88 to 1061.22, 397.12    39%
+acs           1076.86, 141.44 to 1683.60, 655.52  33%
+lanes 2       1699.24, 399.84 to 2208.92, 786.08  39%
+lanes 3       1699.24, 10.88 to 2208.92, 397.12   39%
+correlator 2  2224.56, 399.84 to 2630.28, 786.08  40%
+correlator 3  2224.56, 10.88 to 2630.28, 397.12   41%
+output        2645.46, 10.88 to 2785.76, 786.08   40%
+============  ==================================  =================
+
+The macro columns stand at x 70.38, 610.42, 1150.46 and 1690.50 um, each
+480.04 um wide, with the lower row at y 797.00 and the top row at y 1349.00
+(macros 397.50 um tall), which leaves a channel of 154.50 um.
 
 In the south band the met4 straps stand 108.56 um apart instead of 27.14 um.
 Each strap drops a via stack to every row's met1 rail, and those stacks
-block met2 and met3, while a met1 rail that carries about 0.1 uA/um drops
-only 0.04 mV between straps at that pitch. Straps that continue north
+block met2 and met3. The sustained workload draws about 115 mW at the typical
+corner, about 64 mA a rail, of which the south band takes about 45 mA over
+2.15 mm², or about 0.1 uA for each micrometre of met1 rail. Such a rail
+(0.26 ohm/um) drops only 0.04 mV between straps at that pitch, and each via
+stack carries about 11 uA. Straps that continue north
 through a gap between macro columns keep their upper part.
 
 Samples enter on the west edge, decisions leave on the east edge, APB and the

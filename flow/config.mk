@@ -128,32 +128,26 @@ export CPMD_GATE_SPLIT_DIAMETER = 150
 
 # Global routing
 # Congestion is allowed, so that a run with overflow still reports its
-# timing and congestion and writes its guides. The overflow still fell at
-# the tenth extra iteration (466 gcells at the tenth, against 3,974 at the
-# fifth), so the router gets 50. Repair at global route is left to the
-# clock-tree step and the routed ECO, since each incremental route repeats
-# the overflow iterations. The stock antenna repair gives way to the one in
-# flow/route.tcl, which keeps a ratio margin.
+# timing and congestion and writes its guides, and the router gets 50 extra
+# iterations. Design and timing are repaired on global-route parasitics
+# before detailed routing: with the south band placed by units, trial 10
+# routed without overflow in 10 minutes, and the stock incremental repair
+# took setup at the slow corner from -0.887 to -0.113 ns in another 11. The
+# stock antenna repair gives way to the one in flow/route.tcl, which keeps a
+# ratio margin.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Track share that global routing leaves to detailed routing, per layer
 # (flow/route.tcl sets it before the first route). With 0.3 and 0.2 on met1
 # and met2, detailed routing of trial 6 met 118,233 violations at its first
-# iteration (60,000 met1 shorts) and still had 2,327 after ten (2.5 hours).
-# Raising them to 0.45 and 0.35, or to 0.4 and 0.3, left 6,025 and 3,483
-# gcells over capacity after 25 extra iterations of global routing (against
-# 111 after 30 with 0.3 and 0.2). More than half of them lay in the ACS
-# (3,179 and 1,868 in its box, x 1,800 to 2,450 um, y 350 to 820 um), where
-# cells fill 68% of the area, and most were horizontal: the reserves cannot
-# rise until the ACS is spread. met3 and met4 keep 0.05, which cleared the three gcells
-# beside the ACS that overflowed at 0.1.
+# iteration (60,000 met1 shorts) and ran for 2.5 hours; 0.4 and 0.3 routed
+# trial 8 clean in 17 iterations. met3 and met4 keep 0.05.
 export CPMD_GRT_ADJUSTMENT ?= met1 0.4 met2 0.3 met3 0.05 met4 0.05
-# Antenna repair at global route (flow/route.tcl). Off: with overflow it
-# did not end within 25 minutes, and on the global-routed database it
-# stopped with GRT-0183; flow/eco.tcl repairs on the routed database.
+# Antenna repair at global route (flow/route.tcl), once the route has no
+# overflow
 export CPMD_GRT_ANTENNAS ?= 1
 
 # Detailed routing
