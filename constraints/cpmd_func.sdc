@@ -56,13 +56,21 @@ set_output_delay {*}$core_outside -min 0.0 $decision_outputs
 
 # core_clk: scan ports
 # Leave the scan ports untimed here, because with scan_en low no register
-# loads its scan input. The shift mode times them.
+# loads its scan input. The shift mode times them. The flow, which leaves
+# scan_en free and repairs hold in this mode only, keeps the hold checks
+# from the scan inputs: their clocks, input delays, derates and hold
+# uncertainty equal the shift mode's, so its hold repair serves the shift
+# mode's hold from the scan inputs as well.
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 20.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 20.0 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_false_path -from [get_ports {scan_in[*]}]
+if { [info exists ::env(SIGNOFF_MODE)] || ![info exists ::env(CPMD_TEST_PORTS_FREE)] } {
+  set_false_path -from [get_ports {scan_in[*]}]
+} else {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 set_false_path -to $core_scan_outputs
 
 # core_clk: reset
