@@ -578,12 +578,100 @@ resets are held inactive, the macros are deselected and the eight chains
 shift. Chains do not mix clock domains without a lockup latch, and no chain
 ends on a synchronizer's first stage.
 
+Clock trees
+~~~~~~~~~~~
+
 The ``core_clk`` tree must keep the insertion delay at or below 3.5 ns and the
-skew at or below 0.6 ns over every sink, the macro clock pins included, at the
-slow corner. All macro clock pins face the channel between the two macro rows,
-about 2.9 mm (Manhattan) from the entry, so the trunk runs north in the strip
-west of column 0 and east along the channel, and the traceback registers hang
-on the same branch as the macros.
+skew at or below 0.6 ns over every sink, the macro clock pins included, at
+every corner and in both modes, on the final layout with its extracted
+parasitics. Register clock pins see at most 150 ps of transition at the
+typical corner, and no pin of either tree exceeds the design's 0.5 ns limit
+at the slow corner. ``pclk`` has a tree of its own with a buffer at the pin.
+
+Insertion is counted from the block's ``core_clk`` pin, because the parent
+balances its own tree to that pin and adds this block's insertion to it.
+The constraints drive the pin through a ``sky130_fd_sc_hd__buf_2`` model, so
+the transition at the pin and its delay into the first cell of the tree are
+part of the figure.
+
+The tree is built in five parts:
+
+=========  ================================  ==================================
+part       cells                             placement and wiring
+=========  ================================  ==================================
+root       one ``inv_16``                    at the pin on the west edge
+trunk      ``inv_16`` hubs on three levels,  each level splits its taps in two
+           two, eight and 32 hubs            or four groups, with a hub part of
+                                             the way to each group; met3 and
+                                             met4 at twice the width and
+                                             spacing
+tap        ``clkbuf_16``                     at the centre of a tap region of
+                                             at most 600 sinks within 350 um
+gate       a copy of each clock gate with    at the centre of its leaves, at
+           registers in the region           most three leaves a copy; free
+           (``sdlclkp_4``), or a             registers and the SRAM clock pins
+           ``clkbuf_8`` for free registers   have buffers of their own
+leaf       ``clkbuf_8``                      at the centre of at most 16
+                                             registers within 50 um
+=========  ================================  ==================================
+
+Below the first level, each level splits the taps of the channel between
+the macro rows apart from the others. A hub for channel taps whose parent
+stands outside the channel is placed in the channel at the mouth of the gap
+nearest its taps, so that its input net runs straight up the gap and no hub
+net crosses a macro row. Tree 10c, which split by halves alone, left a hub
+below the lower row driving taps in the channel; global routing took that
+net round through a gap, and its far end rose in 0.85 ns at the slow corner.
+
+Every register is reached through the root, three hubs, a tap, a gate or
+its buffer and a leaf. The four inverters bring the clock to the taps
+upright. The SRAM clock pins hang on their branch buffer with no leaf level,
+which makes theirs the shortest branch of the tree. Taps and branches that
+arrive early are delayed by chains of ``clkbuf_2`` ahead of their inputs,
+until every branch is within 0.2 ns of the latest.
+
+The budget at the slow corner, with the 5% late derate and the flow's
+estimate of met3 wiring, stands beside the latest path of the built tree
+before balancing (tree 10c on the placement of trial 10). The tap stage is
+over its share, and the tree's insertion is 3.38 ns once balanced.
+
+==============================  ========  ============================
+part                            budget    latest path (ns)
+==============================  ========  ============================
+pin, ``buf_2`` model            0.25      0.23
+root, about 1.3 mm              0.30      0.30
+trunk hubs, three levels        1.30      1.32
+tap                             0.55      0.65
+gate or branch buffer           0.50      0.53
+leaf                            0.30      0.32
+total                           3.20      3.35
+==============================  ========  ============================
+
+The trunk's stage length follows from the delay of one stage driving a
+length of wire into the next, measured at the slow corner with the derate
+on a chain of equal stages:
+
+========  =====  ========  ========  ========
+cell      layer  0.5 mm    1.0 mm    1.5 mm
+========  =====  ========  ========  ========
+buf_16    met3   0.37 ns   0.55 ns   0.73 ns
+buf_16    met4   0.31 ns   0.44 ns   0.56 ns
+inv_16    met3   0.21 ns   0.34 ns   0.49 ns
+inv_16    met4   0.17 ns   0.26 ns   0.36 ns
+========  =====  ========  ========  ========
+
+An inverter stage covers a millimetre in about 0.34 ns where a ``buf_16``
+needs 0.55 ns, and the transition at the far end of 1.5 mm of met3 reaches
+0.5 ns. The hubs are therefore inverters, and each trunk net is kept to
+about 1.3 mm.
+
+Global routing keeps every clock net that drives no register (trunk, taps
+and branches) on met3 and met4, and the trunk nets keep their rule of twice
+the width and spacing. The leaf nets are routed with the signal nets.
+
+``pclk`` reaches its 56 registers, all in the APB slave and its registers
+beside the south edge, through a ``clkbuf_16`` at the pin and one leaf
+level of ``clkbuf_8`` with the same cluster size as ``core_clk``.
 
 Port budgets
 ------------

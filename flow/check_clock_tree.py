@@ -1,4 +1,4 @@
-"""Core clock tree check"""
+"""Clock tree check"""
 
 # Run as: openroad -python -exit flow/check_clock_tree.py --odb DB.odb
 #         [--parasitics placement|global_route|spef [--spef PATH | --spef CORNER=PATH ...]]
@@ -14,11 +14,14 @@ import sys
 # Limits of the specification
 MAX_INSERTION_NS = 3.5
 MAX_SKEW_NS = 0.6
-CLOCK = "core_clk"
+CLOCKS = ("core_clk", "pclk")
+CLOCK_PIN_SLEW_CORNER = "typical"
+MAX_CLOCK_PIN_SLEW_NS = 0.150
 
-# Corners and modes of the flow
+# Corners of the flow and the typical one
 CORNERS = {
     "slow": "sky130_fd_sc_hd__ss_100C_1v60.lib",
+    "typical": "sky130_fd_sc_hd__tt_025C_1v80.lib",
     "fast": "sky130_fd_sc_hd__ff_n40C_1v95.lib",
 }
 MODES = {
@@ -31,6 +34,9 @@ ROUTING_LAYERS = {"MIN_ROUTING_LAYER": "met1", "MAX_ROUTING_LAYER": "met4",
 # Cells that the clock passes through on its way to the sinks
 PASS_THROUGH = re.compile(r"__(clkbuf|buf|bufinv|clkinvlp|clkinv|inv|clkdlybuf\w+|dlygate\w+|dlymetal\w+|s?dlclkp)_\d+$")
 GATE_OUTPUT = {"sdlclkp": "GCLK", "dlclkp": "GCLK"}
+
+# Loads that are no sinks: the antenna repair's diodes
+NOT_SINKS = re.compile(r"__diode_\d+$")
 
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULT_MARK = "clock_tree_result: "
@@ -79,7 +85,7 @@ proc clock_check_slews {pins scenes} {
   return [join $lines "\n"]
 }
 
-# Record clock-path transition limits as the SDC sets them
+# Record clock-path and design-wide transition limits as the SDC sets them
 set ::clock_check_slew_limits {}
 rename ::sta::set_slew_limit_clk ::clock_check_set_slew_limit_clk
 proc ::sta::set_slew_limit_clk {clock rf path_type min_max slew} {
@@ -87,6 +93,13 @@ proc ::sta::set_slew_limit_clk {clock rf path_type min_max slew} {
     lappend ::clock_check_slew_limits [sta::get_name $clock] [sta::time_sta_ui $slew]
   }
   ::clock_check_set_slew_limit_clk $clock $rf $path_type $min_max $slew
+}
+rename ::sta::set_slew_limit_cell ::clock_check_set_slew_limit_cell
+proc ::sta::set_slew_limit_cell {cell min_max slew} {
+  if {$min_max eq "max"} {
+    lappend ::clock_check_slew_limits * [sta::time_sta_ui $slew]
+  }
+  ::clock_check_set_slew_limit_cell $cell $min_max $slew
 }
 """
 
@@ -108,7 +121,9 @@ def parse_args():
                              "or CORNER=PATH once for each corner")
     parser.add_argument("--max-insertion", type=float, default=MAX_INSERTION_NS)
     parser.add_argument("--max-skew", type=float, default=MAX_SKEW_NS)
-    parser.add_argument("--max-clock-slew", type=float, help="clock-path transition limit on top of the SDC's")
+    parser.add_argument("--max-clock-slew", type=float, help="transition limit at every tree pin on top of the SDC's")
+    parser.add_argument("--max-clock-pin-slew", type=float, default=MAX_CLOCK_PIN_SLEW_NS,
+                        help=f"transition limit at register clock pins at the {CLOCK_PIN_SLEW_CORNER} corner")
     parser.add_argument("--macros", default=os.path.join(PROJECT_DIR, "build", "macros"))
     parser.add_argument("--mode", choices=sorted(MODES), help="measure one mode in this session")
     return parser.parse_args()
@@ -125,19 +140,25 @@ def tcl_lines(design, command):
 
 
 def trace_tree(block, port_name):
-    """Walk the clock net from the port through buffers and gates."""
+    """Walk the clock net from the port through buffers and gates.
+
+    Each sink is listed with its branch, the first cell on its way that
+    shares its input net with another load.
+    """
     port = block.findBTerm(port_name)
     if port is None or port.getNet() is None:
         raise RuntimeError(f"port {port_name} has no net")
-    nets = [port.getNet()]
+    nets = [(port.getNet(), None)]
     seen = set()
     tree_pins = []
     sinks = []
     while nets:
-        net = nets.pop()
+        net, branch = nets.pop()
         if net.getName() in seen:
             continue
         seen.add(net.getName())
+        loads = [iterm for iterm in net.getITerms()
+                 if not iterm.isOutputSignal() and not NOT_SINKS.search(iterm.getInst().getMaster().getName())]
         for iterm in net.getITerms():
             inst = iterm.getInst()
             master = inst.getMaster().getName()
@@ -145,14 +166,17 @@ def trace_tree(block, port_name):
             tree_pins.append(name)
             if iterm.isOutputSignal():
                 continue
+            below = branch or (inst.getName() if len(loads) > 1 else None)
+            if NOT_SINKS.search(master):
+                continue
             if PASS_THROUGH.search(master):
                 kind = re.search(r"__(\w+?)_\d+$", master).group(1)
                 output = inst.findITerm(GATE_OUTPUT.get(kind, "X" if "inv" not in kind else "Y"))
                 # Skip the tree builder's dummy loads, whose outputs are open
                 if output is not None and output.getNet() is not None:
-                    nets.append(output.getNet())
+                    nets.append((output.getNet(), below))
             else:
-                sinks.append((name, inst.getMaster().isBlock()))
+                sinks.append((name, inst.getMaster().isBlock(), below or inst.getName()))
     return tree_pins, sinks
 
 
@@ -187,7 +211,7 @@ def measure_mode(args):
     if not macro_libs:
         raise RuntimeError(f"no SRAM Liberty view in {args.macros}")
 
-    # Read the design and both corners
+    # Read the design and every corner
     print(f"{args.mode}: reading {args.odb}", flush=True)
     tech = Tech()
     design = Design(tech)
@@ -220,37 +244,51 @@ def measure_mode(args):
         design.evalTclString("estimate_parasitics -global_routing")
     else:
         design.evalTclString("estimate_parasitics -placement")
-    limits = design.evalTclString("set ::clock_check_slew_limits").split()
-    limits = [float(value) for clock, value in zip(limits[::2], limits[1::2]) if clock == CLOCK]
-    if args.max_clock_slew is not None:
-        limits.append(args.max_clock_slew)
-    slew_limit = min(limits, default=None)
+    recorded = design.evalTclString("set ::clock_check_slew_limits").split()
+    result = {"mode": args.mode, "clocks": {}}
+    for clock in CLOCKS:
+        limits = [float(value) for name, value in zip(recorded[::2], recorded[1::2]) if name in (clock, "*")]
+        if args.max_clock_slew is not None:
+            limits.append(args.max_clock_slew)
+        result["clocks"][clock] = measure_clock(design, block, clock, min(limits, default=None), args)
+    print(RESULT_MARK + json.dumps(result), flush=True)
 
-    # Trace the tree and time it
-    tree_pins, sinks = trace_tree(block, CLOCK)
-    macro_sinks = [name for name, is_macro in sinks if is_macro]
-    print(f"{args.mode}: {len(sinks)} sinks ({len(macro_sinks)} SRAM clock pins), "
+
+def measure_clock(design, block, clock, slew_limit, args):
+    """Insertion, skew and slews of one clock at every corner."""
+    tree_pins, sinks = trace_tree(block, clock)
+    macro_sinks = [name for name, is_macro, _ in sinks if is_macro]
+    register_pins = set(name for name, is_macro, _ in sinks if not is_macro)
+    print(f"{args.mode}: {clock}: {len(sinks)} sinks ({len(macro_sinks)} SRAM clock pins), "
           f"{len(tree_pins)} tree pins", flush=True)
-    sink_names = [name for name, _ in sinks]
+    sink_names = [name for name, _, _ in sinks]
+    branch_of = {name: branch for name, _, branch in sinks}
     arrivals = {}
-    for name, scene, value in tcl_lines(design, f"clock_check_arrivals {{{tcl_list(sink_names)}}} {CLOCK}"):
+    for name, scene, value in tcl_lines(design, f"clock_check_arrivals {{{tcl_list(sink_names)}}} {clock}"):
         arrivals.setdefault(scene, {})[name] = float(value)
     slews = {}
     for name, scene, value in tcl_lines(design, f"clock_check_slews {{{tcl_list(tree_pins)}}} {{{' '.join(CORNERS)}}}"):
         slews.setdefault(scene, {})[name] = float(value)
 
-    result = {"mode": args.mode, "slew_limit": slew_limit, "corners": {}}
+    figures = {"slew_limit": slew_limit, "corners": {}}
     for corner in CORNERS:
         times = arrivals.get(corner, {})
         missing = [name for name in sink_names if name not in times]
         latest = max(times, key=times.get) if times else None
         earliest = min(times, key=times.get) if times else None
         macro_times = [times[name] for name in macro_sinks if name in times]
+        branches = {}
+        for name, time in times.items():
+            low, high = branches.get(branch_of[name], (time, time))
+            branches[branch_of[name]] = (min(low, time), max(high, time))
         corner_slews = slews.get(corner, {})
         worst_slew_pin = max(corner_slews, key=corner_slews.get) if corner_slews else None
         over = sorted((name for name, value in corner_slews.items()
                        if slew_limit is not None and value > slew_limit), key=corner_slews.get, reverse=True)
-        result["corners"][corner] = {
+        pin_slews = {name: value for name, value in corner_slews.items() if name in register_pins}
+        worst_pin = max(pin_slews, key=pin_slews.get) if pin_slews else None
+        pins_over = [name for name, value in pin_slews.items() if value > args.max_clock_pin_slew]
+        figures["corners"][corner] = {
             "sinks": len(times),
             "missing": missing[:10],
             "missing_count": len(missing),
@@ -260,43 +298,57 @@ def measure_mode(args):
             "earliest_pin": earliest,
             "macro_min": min(macro_times, default=None),
             "macro_max": max(macro_times, default=None),
+            "branches": branches,
             "worst_slew": corner_slews[worst_slew_pin] if worst_slew_pin else None,
             "worst_slew_pin": worst_slew_pin,
             "slew_over": over[:10],
             "slew_over_count": len(over),
+            "clock_pins": len(pin_slews),
+            "worst_pin_slew": pin_slews[worst_pin] if worst_pin else None,
+            "worst_pin_slew_pin": worst_pin,
+            "pin_slew_over_count": len(pins_over),
         }
-    print(RESULT_MARK + json.dumps(result), flush=True)
+    return figures
 
 
 def judge(results, args):
     for result in results:
         mode = result["mode"]
-        limit = result["slew_limit"]
-        for corner, figures in result["corners"].items():
-            label = f"{mode} {corner}"
-            check(f"{label} sinks timed", figures["missing_count"] == 0 and figures["sinks"] > 0,
-                  f"{figures['sinks']} sinks with a propagated {CLOCK} arrival"
-                  + (f", {figures['missing_count']} without, e.g. {figures['missing'][0]}"
-                     if figures["missing_count"] else ""))
-            if not figures["sinks"]:
-                continue
-            insertion = figures["insertion"]
-            skew = insertion - figures["earliest"]
-            check(f"{label} insertion", insertion <= args.max_insertion,
-                  f"{insertion:.3f} ns at {figures['insertion_pin']}, limit {args.max_insertion:g} ns")
-            check(f"{label} skew", skew <= args.max_skew,
-                  f"{skew:.3f} ns, earliest {figures['earliest']:.3f} ns at {figures['earliest_pin']}, "
-                  f"limit {args.max_skew:g} ns")
-            if figures["macro_min"] is not None:
-                print(f"      {label} SRAM clock pins: {figures['macro_min']:.3f} to "
-                      f"{figures['macro_max']:.3f} ns", flush=True)
-            if limit is None:
-                print(f"      {label} worst clock slew {figures['worst_slew']:.3f} ns at "
-                      f"{figures['worst_slew_pin']}, the SDC sets no clock-path limit", flush=True)
-            else:
-                check(f"{label} clock slew", figures["slew_over_count"] == 0,
-                      f"worst {figures['worst_slew']:.3f} ns at {figures['worst_slew_pin']}, limit {limit:g} ns"
-                      + (f", {figures['slew_over_count']} pins over" if figures["slew_over_count"] else ""))
+        for clock, clock_figures in result["clocks"].items():
+            limit = clock_figures["slew_limit"]
+            for corner, figures in clock_figures["corners"].items():
+                label = f"{mode} {clock} {corner}"
+                check(f"{label} sinks timed", figures["missing_count"] == 0 and figures["sinks"] > 0,
+                      f"{figures['sinks']} sinks with a propagated arrival"
+                      + (f", {figures['missing_count']} without, e.g. {figures['missing'][0]}"
+                         if figures["missing_count"] else ""))
+                if not figures["sinks"]:
+                    continue
+                insertion = figures["insertion"]
+                skew = insertion - figures["earliest"]
+                check(f"{label} insertion", insertion <= args.max_insertion,
+                      f"{insertion:.3f} ns at {figures['insertion_pin']}, limit {args.max_insertion:g} ns")
+                check(f"{label} skew", skew <= args.max_skew,
+                      f"{skew:.3f} ns, earliest {figures['earliest']:.3f} ns at {figures['earliest_pin']}, "
+                      f"limit {args.max_skew:g} ns")
+                if figures["macro_min"] is not None:
+                    print(f"      {label} SRAM clock pins: {figures['macro_min']:.3f} to "
+                          f"{figures['macro_max']:.3f} ns", flush=True)
+                for branch, (low, high) in sorted(figures["branches"].items()):
+                    print(f"      {label} branch {branch}: {low:.3f} to {high:.3f} ns", flush=True)
+                if limit is None:
+                    check(f"{label} tree slew", False, "the SDC sets no transition limit")
+                else:
+                    check(f"{label} tree slew", figures["slew_over_count"] == 0,
+                          f"worst {figures['worst_slew']:.3f} ns at {figures['worst_slew_pin']}, limit {limit:g} ns"
+                          + (f", {figures['slew_over_count']} pins over" if figures["slew_over_count"] else ""))
+                detail = (f"worst {figures['worst_pin_slew']:.3f} ns at {figures['worst_pin_slew_pin']}, "
+                          f"{figures['pin_slew_over_count']} of {figures['clock_pins']} pins over "
+                          f"{args.max_clock_pin_slew * 1000:.0f} ps")
+                if corner == CLOCK_PIN_SLEW_CORNER:
+                    check(f"{label} clock pin slew", figures["pin_slew_over_count"] == 0, detail)
+                else:
+                    print(f"      {label} clock pin slew: {detail}", flush=True)
 
 
 def main():
@@ -319,6 +371,7 @@ def main():
             command += ["--spef", value]
         if args.max_clock_slew is not None:
             command += ["--max-clock-slew", str(args.max_clock_slew)]
+        command += ["--max-clock-pin-slew", str(args.max_clock_pin_slew)]
         print(f"Mode {mode}", flush=True)
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         result = None

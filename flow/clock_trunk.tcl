@@ -1,118 +1,74 @@
-# Core clock trunk
+# Clock trees
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Share the floorplan with the procedures below, since the flow sources
-# this file inside a procedure
-global block dbu trunk_master halo core_lx lower_y lower_top top_y macro_ux columns \
-  east_x east_y south_width south_y
+# Share the block with the procedures below, since the flow sources this
+# file inside a procedure
+global block dbu core trunk_master trunk_nets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
-set halo $::env(MACRO_HALO)
-
-# The tree builder leaves a net alone when a cell of its buffer list drives
-# it, so the trunk uses the plain buffer.
-set trunk_master [$db findMaster sky130_fd_sc_hd__buf_16]
-
-# Find the core, the macro rows and the channel between them
 set core [$block getCoreArea]
-set core_lx [expr {[$core xMin] / double($dbu)}]
-set core_ly [expr {[$core yMin] / double($dbu)}]
-set core_ux [expr {[$core xMax] / double($dbu)}]
-set core_uy [expr {[$core yMax] / double($dbu)}]
-set columns {}
-set rows {}
-set macro_ux 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend columns [expr {[$box xMin] / double($dbu)}]
-  lappend rows [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
-  set macro_ux [expr {max($macro_ux, [$box xMax] / double($dbu))}]
-}
-set columns [lsort -real -unique $columns]
-set rows [lsort -real -unique $rows]
-if {[llength $columns] != 4 || [llength $rows] != 4} {
-  utl::error FLW 910 "Clock trunk: expected four macro columns in two rows."
-}
-lassign $rows lower_y lower_top top_y
-set macro_width [expr {$macro_ux - [lindex $columns end]}]
-set channel_y [expr {($lower_top + $top_y) / 2}]
-set south_y [expr {($core_ly + $lower_y - $halo) / 2}]
-set east_x [expr {($macro_ux + $core_ux) / 2}]
-set east_y [expr {($lower_y + $core_uy) / 2}]
 
-# Define the regions, each with a tap point
-# Four channel segments serve the SRAM clock pins with the traceback
-# registers beside them, four regions the block east of the macros, and
-# eight the south band.
-set regions {}
-foreach x $columns index {0 1 2 3} {
-  lappend regions [list channel_$index [expr {$x + $macro_width / 2}] $channel_y]
-}
-foreach column {0 1} {
-  foreach row {0 1} {
-    lappend regions [list east_${column}_$row \
-      [expr {($column ? ($east_x + $core_ux) : ($macro_ux + $east_x)) / 2}] \
-      [expr {($row ? ($east_y + $core_uy) : ($lower_y + $east_y)) / 2}]]
-  }
-}
-set south_width [expr {($core_ux - $core_lx) / 4}]
-foreach column {0 1 2 3} {
-  foreach row {0 1} {
-    lappend regions [list south_${column}_$row \
-      [expr {$core_lx + ($column + 0.5) * $south_width}] \
-      [expr {$row ? ($south_y + $lower_y - $halo) / 2 : ($core_ly + $south_y) / 2}]]
-  }
-}
-
-# Pick the region of a point
-proc clock_region {x y} {
-  global lower_y lower_top top_y macro_ux halo core_lx columns east_x east_y south_width south_y
-  if {$x < $macro_ux + $halo && $y > $lower_y - $halo} {
-    set index 0
-    foreach column [lrange $columns 1 end] {
-      if {$x >= $column - $halo} {
-        incr index
-      }
-    }
-    return channel_$index
-  }
-  if {$y > $lower_y - $halo} {
-    return east_[expr {$x >= $east_x}]_[expr {$y >= $east_y}]
-  }
-  set column [expr {min(3, max(0, int(($x - $core_lx) / $south_width)))}]
-  return south_${column}_[expr {$y >= $south_y}]
-}
-
-# Place a trunk buffer on a new net
-proc trunk_buffer {name x y input_net} {
-  global block dbu trunk_master
-  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$name]
-  set x [expr {round($x * $dbu) - [$trunk_master getWidth] / 2}]
-  set y [expr {round($y * $dbu)}]
+# Place a clock cell on an input net and give it an output net
+proc clock_cell {name master_name x y input_net} {
+  global block dbu core
+  set master [[ord::get_db] findMaster $master_name]
+  set x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block clock_trunk_$name]
-  $output_net setSigType CLOCK
-  [$inst findITerm X] connect $output_net
-  return $output_net
+  lassign [clock_cell_pins $master_name] input output
+  if {$input_net ne ""} {
+    [$inst findITerm $input] connect $input_net
+  }
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm $output] connect $net
+  return $net
 }
 
-# Split wide clock gates into local copies
-# One gate per enable spreads its registers over up to 0.97 x 0.6 mm (a
-# correlator's 384 flops), so that the tree behind the gate took 1.1 to
-# 1.5 ns at the slow corner on top of the gate. Each gate whose registers
-# are more than a cluster, or wider than a cluster's diameter, gets a copy
-# for each cluster of its registers, split by halves along the longer side
-# and placed at the cluster's centre. The copies share the gate's clock,
-# enable and test enable, so they are the same function; the tree then
-# reaches each copy like a register, and each copy drives a short local
-# net.
+proc clock_cell_pins {master_name} {
+  if {[string match *dlclkp* $master_name]} {
+    return {CLK GCLK}
+  }
+  if {[string match *inv* $master_name]} {
+    return {A Y}
+  }
+  return {A X}
+}
+
+# Move sinks onto a net
+proc move_sinks {sinks net} {
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc sink_location {iterm} {
+  global dbu
+  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Split located items by halves along the longer side
+# Items are lists whose second and third elements are x and y (um). A group
+# ends once it holds at most size items within the diameter.
 proc split_sinks {sinks size diameter} {
   set xs {}
   set ys {}
@@ -132,239 +88,363 @@ proc split_sinks {sinks size diameter} {
     [split_sinks [lrange $sorted $half end] $size $diameter]]
 }
 
-proc split_clock_gates {size diameter} {
-  global block dbu
-  set copies 0
-  set split 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match *dlclkp* [$master getName]]} {
+# Copy a clock gate, sharing its clock, enable and test enable
+proc copy_gate {gate name} {
+  global block
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach iterm [$gate getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "GCLK"} {
       continue
     }
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set sinks {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set box [[$iterm getInst] getBBox]
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set box [$iterm getBBox]
-      }
-      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    }
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    set clusters [split_sinks $sinks $size $diameter]
-    set first 1
-    foreach cluster $clusters {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $cluster {
-        set sum_x [expr {$sum_x + [lindex $sink 1]}]
-        set sum_y [expr {$sum_y + [lindex $sink 2]}]
-      }
-      set x [expr {round($sum_x / [llength $cluster] * $dbu) - [$master getWidth] / 2}]
-      set y [expr {round($sum_y / [llength $cluster] * $dbu)}]
-      if {$first} {
-        $inst setLocation $x $y
-        set first 0
-        continue
-      }
-      set copy [odb::dbInst_create $block $master clock_gate_copy_$copies]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "GCLK"} {
-          continue
-        }
-        if {[$iterm getNet] ne "NULL"} {
-          [$copy findITerm [$mterm getName]] connect [$iterm getNet]
-        }
-      }
-      set net [odb::dbNet_create $block clock_gate_copy_$copies]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach sink $cluster {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      incr copies
-    }
-    if {[llength $clusters] > 1} {
-      incr split
+    if {[$iterm getNet] ne "NULL"} {
+      [$copy findITerm [$mterm getName]] connect [$iterm getNet]
     }
   }
-  puts "Clock trunk: $split clock gates split, $copies copies"
+  return $copy
 }
-split_clock_gates $::env(CPMD_GATE_SPLIT_SIZE) $::env(CPMD_GATE_SPLIT_DIAMETER)
 
-# Sort the core clock loads by region and kind
-set port [$block findBTerm core_clk]
-set port_net [$port getNet]
-set port_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2.0 / $dbu}]
-set groups [dict create]
+# Collect the core clock sinks
+# A register behind a clock gate is listed under its gate. The tree below
+# is built for gates that the port drives directly.
+set port_net [[$block findBTerm core_clk] getNet]
+set sinks {}
+set gates [dict create]
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock]} {
-    set box [$iterm getBBox]
-  }
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set kind registers
-  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-    set kind gates
+  set master [[$inst getMaster] getName]
+  if {[string match *dlclkp* $master]} {
+    dict set gates [$inst getName] $inst
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match *dlclkp* [[[$sink getInst] getMaster] getName]]} {
+        utl::error FLW 911 "Clock tree: gate [$inst getName] drives another gate."
+      }
+      lappend sinks [list $sink {*}[sink_location $sink] [$inst getName]]
+    }
   } elseif {[[$inst getMaster] isBlock]} {
-    set kind macros
+    lappend sinks [list $iterm {*}[sink_location $iterm] macros]
+  } else {
+    lappend sinks [list $iterm {*}[sink_location $iterm] registers]
   }
-  dict lappend groups "[clock_region $x $y] $kind" $iterm
 }
+puts "Clock tree: [llength $sinks] core_clk sinks, [dict size $gates] clock gates"
 
-# Build the trunk from roots beside the port
-# Each branch runs as one long net between buffers. The north branch climbs
-# the strip west of column 0 and turns east along the channel, so that the
-# SRAMs and the traceback registers share it. The block east of the macros
-# has a branch of its own, which is two stages shorter than the way round
-# by the channel.
-set root_x [expr {$core_lx + 5}]
-set nets [dict create]
-dict set nets north [trunk_buffer north_root $root_x $port_y $port_net]
-dict set nets south [trunk_buffer south_root $root_x [expr {$port_y + 6}] $port_net]
-dict set nets southeast [trunk_buffer southeast_root $root_x [expr {$port_y + 12}] $port_net]
-dict set nets channel [trunk_buffer channel [expr {$core_lx + 30}] $channel_y [dict get $nets north]]
-dict set nets channel_east [trunk_buffer channel_east [lindex $columns 3] $channel_y [dict get $nets channel]]
-dict set nets east_root [trunk_buffer east_root $root_x [expr {$port_y + 18}] $port_net]
-dict set nets east_repeater [trunk_buffer east_repeater [expr {($root_x + $east_x) / 2}] \
-  [expr {($port_y + $channel_y) / 2}] [dict get $nets east_root]]
-dict set nets east [trunk_buffer east $east_x $channel_y [dict get $nets east_repeater]]
-dict set nets south_west [trunk_buffer south_west [expr {$core_lx + $south_width}] $south_y [dict get $nets south]]
-dict set nets south_east [trunk_buffer south_east [expr {$core_lx + 3 * $south_width}] $south_y \
-  [dict get $nets southeast]]
-
-# Hang the taps on the trunk
-# Each region has one tap for its clock gates and one for its free
-# registers, and the tree builder makes a tree below each, so that the
-# balancing below can delay the free registers by the gate's delay.
-set feeds {channel_0 channel channel_1 channel channel_2 channel_east channel_3 channel_east
-  east_0_0 east east_0_1 east east_1_0 east east_1_1 east
-  south_0_0 south_west south_0_1 south_west south_1_0 south_west south_1_1 south_west
-  south_2_0 south_east south_2_1 south_east south_3_0 south_east south_3_1 south_east}
-set tap_nets {}
+# Build the taps and the leaf level
+# Each tap region gets a tap buffer at its centre. The tap drives one copy
+# of each clock gate with registers in the region and a buffer for its free
+# registers, each placed at the centre of the leaves that it drives, so that
+# the strong tap drives the long wires and the gate, the weakest cell of the
+# tree, only the short ones. A branch drives at most branch_leaves leaves.
+# Gates and their copies take the strongest size of their cell. The SRAM
+# clock pins hang on a buffer of their own at the tap, with no leaf level,
+# which makes theirs the shortest branch.
+set branch_leaves 3
+set branch_master sky130_fd_sc_hd__clkbuf_8
+set leaf_master sky130_fd_sc_hd__clkbuf_8
+set tap_master sky130_fd_sc_hd__clkbuf_16
+set taps {}
+set gate_nets {}
+set gate_copies [dict create]
+set counts [dict create branches 0 leaves 0 copies 0]
+set regions [split_sinks $sinks $::env(CPMD_GATE_SPLIT_SIZE) $::env(CPMD_GATE_SPLIT_DIAMETER)]
 foreach region $regions {
-  lassign $region name x y
-  foreach kind {gates registers macros} {
-    if {![dict exists $groups "$name $kind"]} {
+  set tap_index [llength $taps]
+  lassign [centroid $region] tap_x tap_y
+  set tap_net [clock_cell clock_tap_$tap_index $tap_master $tap_x $tap_y ""]
+  lappend taps [list [$block findInst clock_tap_$tap_index] $tap_x $tap_y]
+  set groups [dict create]
+  foreach sink $region {
+    dict lappend groups [lindex $sink 3] $sink
+  }
+  set branch_index 0
+  dict for {key members} $groups {
+    if {$key eq "macros"} {
+      set branch_net [clock_cell clock_branch_${tap_index}_$branch_index $branch_master $tap_x $tap_y $tap_net]
+      move_sinks $members $branch_net
+      incr branch_index
+      dict incr counts branches
       continue
     }
-    set loads [dict get $groups "$name $kind"]
-    set offset [dict get {gates 0 registers 6 macros 12} $kind]
-    set net [trunk_buffer ${name}_$kind $x [expr {$y + $offset}] [dict get $nets [dict get $feeds $name]]]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
+    set leaves [split_sinks $members $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)]
+    set located {}
+    foreach leaf $leaves {
+      lappend located [list $leaf {*}[centroid $leaf]]
     }
-    lappend tap_nets [$net getName]
-    puts [format "Clock trunk: tap %s %s, %d loads at (%.0f, %.0f)" $name $kind [llength $loads] $x $y]
+    foreach branch [split_sinks $located $branch_leaves 1e9] {
+      set name clock_branch_${tap_index}_$branch_index
+      lassign [centroid $branch] branch_x branch_y
+      if {$key eq "registers"} {
+        set branch_net [clock_cell $name $branch_master $branch_x $branch_y $tap_net]
+      } else {
+        # Keep the gate itself for its first branch
+        set gate [dict get $gates $key]
+        if {[dict exists $gate_copies $key]} {
+          set gate [copy_gate $gate clock_gate_copy_[dict get $counts copies]]
+          dict incr counts copies
+        }
+        dict set gate_copies $key 1
+        set master [[ord::get_db] findMaster [regsub {_\d+$} [[$gate getMaster] getName] _4]]
+        $gate swapMaster $master
+        $gate setLocation [expr {round($branch_x * $dbu) - [$master getWidth] / 2}] \
+          [expr {round($branch_y * $dbu) - [$master getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        set clock_input [$gate findITerm CLK]
+        $clock_input disconnect
+        $clock_input connect $tap_net
+        set output [$gate findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend gate_nets [$output getNet]
+        }
+        set branch_net [odb::dbNet_create $block $name]
+        $branch_net setSigType CLOCK
+        $output disconnect
+        $output connect $branch_net
+      }
+      foreach leaf $branch {
+        lassign $leaf leaf_sinks leaf_x leaf_y
+        set leaf_net [clock_cell clock_leaf_${tap_index}_${branch_index}_[dict get $counts leaves] \
+          $leaf_master $leaf_x $leaf_y $branch_net]
+        move_sinks $leaf_sinks $leaf_net
+        dict incr counts leaves
+      }
+      incr branch_index
+      dict incr counts branches
+    }
+  }
+}
+foreach net [lsort -unique $gate_nets] {
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "Clock tree: [llength $taps] taps, [dict get $counts branches] branches,\
+  [dict get $counts copies] gate copies, [dict get $counts leaves] leaves"
+
+# Build the trunk from the port to the taps
+# Inverters cover a millimetre of met3 at the slow corner in 0.34 ns, where
+# a buf_16 takes 0.55 ns. Each level splits its taps by halves into as many
+# groups as its fanout and places a hub part of the way to each group's
+# centre. The shares keep the root's and the first level's nets near 1.2 mm,
+# where an inverter's far end still rises within the 0.5 ns limit at the
+# slow corner. Every tap sits below the root and three levels, so the clock
+# reaches it upright through four inverters.
+set trunk_master sky130_fd_sc_hd__inv_16
+set trunk_nets {}
+
+# Find the channel between the macro rows
+# A hub net that crosses the lower macro row is routed round it through a
+# gap between two columns. Tree 10c's global route ran such a net, from a
+# hub below the row to taps in the channel, 0.85 ns slow at the slow corner.
+# Below the first level, groups are therefore split into taps of the
+# channel and taps of the rest, and a hub for channel taps whose parent
+# lies outside the channel stands in the channel at the mouth of the gap
+# nearest its taps, so that its input net runs straight up the gap.
+global channel_bottom channel_top channel_east gap_centres
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {expr {$value / double($dbu)}}]
+  }
+}
+set lower_row [lsort -real -index 1 $macro_boxes]
+set channel_bottom [expr {[lindex $lower_row 0 3] + $::env(MACRO_HALO)}]
+set channel_top [expr {[lindex $lower_row end 1] - $::env(MACRO_HALO)}]
+set channel_east [expr {[tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]] + $::env(MACRO_HALO)}]
+set column_xs [lsort -real -unique [lmap box $macro_boxes {lindex $box 0}]]
+set gap [expr {[lindex $column_xs 0] - [$core xMin] / double($dbu)}]
+set gap_centres [lmap x $column_xs {expr {$x - $gap / 2.0}}]
+puts [format "Clock tree: channel from y %.1f to %.1f um, west of x %.1f um, %d gaps" \
+  $channel_bottom $channel_top $channel_east [llength $gap_centres]]
+
+proc in_channel {x y} {
+  global channel_bottom channel_east
+  return [expr {$y >= $channel_bottom && $x < $channel_east}]
+}
+
+# Split taps into about count groups, those of the channel apart
+proc split_taps {taps count by_band} {
+  set inside {}
+  set outside {}
+  foreach tap $taps {
+    if {[in_channel [lindex $tap 1] [lindex $tap 2]]} {
+      lappend inside $tap
+    } else {
+      lappend outside $tap
+    }
+  }
+  if {!$by_band || $count < 2 || [llength $inside] == 0 || [llength $outside] == 0} {
+    return [split_sinks $taps [expr {int(ceil([llength $taps] / double($count)))}] 1e9]
+  }
+  set count_inside [expr {max(1, min($count - 1, round($count * [llength $inside] / double([llength $taps]))))}]
+  set count_outside [expr {$count - $count_inside}]
+  return [concat \
+    [split_sinks $outside [expr {int(ceil([llength $outside] / double($count_outside)))}] 1e9] \
+    [split_sinks $inside [expr {int(ceil([llength $inside] / double($count_inside)))}] 1e9]]
+}
+
+proc build_trunk {name x y net taps fanouts shares {level 0}} {
+  global trunk_master trunk_nets channel_bottom gap_centres
+  lappend trunk_nets $net
+  if {[llength $fanouts] == 0} {
+    foreach tap $taps {
+      [[lindex $tap 0] findITerm A] connect $net
+    }
+    return
+  }
+  set index 0
+  foreach group [split_taps $taps [lindex $fanouts 0] [expr {$level > 0}]] {
+    lassign [centroid $group] group_x group_y
+    set share [lindex $shares 0]
+    set hub_x [expr {$x + $share * ($group_x - $x)}]
+    set hub_y [expr {$y + $share * ($group_y - $y)}]
+    if {[in_channel $group_x $group_y] && ![in_channel $x $y]} {
+      set hub_x [lindex [lsort -real -index 1 [lmap centre $gap_centres \
+        {list $centre [expr {abs($centre - $group_x)}]}]] 0 0]
+      set hub_y [expr {$channel_bottom + 3.0}]
+    }
+    set hub_net [clock_cell ${name}_$index $trunk_master $hub_x $hub_y $net]
+    build_trunk ${name}_$index $hub_x $hub_y $hub_net $group [lrange $fanouts 1 end] \
+      [lrange $shares 1 end] [expr {$level + 1}]
+    incr index
   }
 }
 
-# Build the trees below the taps
-# The copies of each clock gate drive their registers directly, since a
-# tree of its own behind a gate of at most a cluster took two more levels
-# (0.48 ns at the slow corner) for a few registers.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tap_nets " "]]
-puts "Clock trunk: [llength $tap_nets] taps"
+set port_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {[$core xMin] / double($dbu) + 3}]
+set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set root_net [clock_cell clock_trunk $trunk_master $root_x $root_y $port_net]
+build_trunk clock_trunk $root_x $root_y $root_net $taps {2 4 4} {0.45 0.35 0.5}
+puts "Clock tree: [llength $trunk_nets] trunk nets"
 
-# Balance the taps and the clock gates after the tree is built
-# The tree builder balances no net listed in -clk_nets against another, so
-# a gated register would see the gate on top of what a free one sees, and
-# the SRAMs' short branches would arrive early. Delay each register or
-# macro tap and each clock gate whose sinks arrive early, by a chain of
-# buffers ahead of its clock input, until all come within a step of the
-# latest at the slow corner.
+# Route the trunk on met3 and met4 at twice the width and spacing
+create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} \
+  -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Keep the trunk inverters out of repair
+# repair_clock_inverters clones a clock inverter for each of its loads and
+# places the clones at the loads (113 clones on this trunk), which stretches
+# each hub's input net over its whole group.
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Give pclk a buffer at its pin and a leaf level beside the APB slave
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_sinks {}
+foreach iterm [$pclk_net getITerms] {
+  lappend pclk_sinks [list $iterm {*}[sink_location $iterm]]
+}
+set pclk_box [[$block findBTerm pclk] getBBox]
+set pclk_x [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2.0 / $dbu}]
+set pclk_y [expr {[$core yMin] / double($dbu)}]
+set pclk_root [clock_cell clock_pclk $tap_master $pclk_x $pclk_y $pclk_net]
+set pclk_leaves [split_sinks $pclk_sinks $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)]
+set index 0
+foreach leaf $pclk_leaves {
+  lassign [centroid $leaf] leaf_x leaf_y
+  move_sinks $leaf [clock_cell clock_pclk_leaf_$index $leaf_master $leaf_x $leaf_y $pclk_root]
+  incr index
+}
+puts "Clock tree: pclk buffer and [llength $pclk_leaves] leaves for [llength $pclk_sinks] registers"
+
+# Leave the finished tree to the tree builder
+# The tree builder finds one sink on each port net and builds nothing, so
+# that the tree above stays as it is.
+set ::env(CTS_ARGS) [list -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [list core_clk pclk]]
+
+# Balance the tree after it is built
+# Delay each tap whose sinks arrive early, and then each branch twice, by a
+# chain of buffers ahead of its input, until all come within a step of the
+# latest at the slow corner. A chained clkbuf_2 takes 0.15 to 0.22 ns, so
+# the chain is never longer than the gap over 0.2 ns, and the latest sink
+# stays where the tree put it. The chains are legalized after each pass,
+# since a chain stacked at one spot and spread later arrives late.
 proc balance_clock_tree {{step 0.2} {buffer_cell sky130_fd_sc_hd__clkbuf_2}} {
   set block [ord::get_db_block]
   set clock [sta::find_clock core_clk]
-  sta::worst_slack_cmd max
+  foreach level {tap branch branch} {
+    sta::worst_slack_cmd max
 
-  # Find the latest arrival below each tap and gate
-  set latest [dict create]
-  set pins [all_registers -clock core_clk -clock_pins]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend pins [sta::find_pin [$inst getName]/clk0]
-    }
-  }
-  foreach pin $pins {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set point ""
-    while {$point eq ""} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match *dlclkp* $master]} {
-        set point [$inst getName]/CLK
-      } elseif {[regexp {^clock_trunk_.*_(registers|macros)$} [$inst getName]]} {
-        set point [$inst getName]/A
-      } elseif {[$inst findITerm A] ne "NULL" && [[$inst findITerm A] getNet] ne "NULL"} {
-        set net [[$inst findITerm A] getNet]
-      } else {
-        break
+    # Find the latest arrival below each point
+    set latest [dict create]
+    set pins [all_registers -clock core_clk -clock_pins]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend pins [sta::find_pin [$inst getName]/clk0]
       }
     }
-    if {$point eq ""} {
-      continue
-    }
-    set time -1e9
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ slow \S+ core_clk \^ } [$path tag]]} {
-        set time [expr {max($time, [sta::time_sta_ui [expr {[$path arrival] - [$clock time rise]}]])}]
+    foreach pin $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set point ""
+      while {$point eq "" && $net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set is_gate [string match *dlclkp* [[$inst getMaster] getName]]
+        if {$level eq "branch" && ($is_gate || [string match clock_branch_* $name])} {
+          set point $name/[expr {$is_gate ? "CLK" : "A"}]
+        } elseif {$level eq "tap" && [string match clock_tap_* $name]} {
+          set point $name/A
+        } else {
+          set input [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
+          set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+      }
+      if {$point eq ""} {
+        continue
+      }
+      set time -1e9
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ core_clk \^ } [$path tag]]} {
+          set time [expr {max($time, [sta::time_sta_ui [expr {[$path arrival] - [$clock time rise]}]])}]
+        }
+      }
+      $paths finish
+      if {![dict exists $latest $point] || $time > [dict get $latest $point]} {
+        dict set latest $point $time
       }
     }
-    $paths finish
-    if {![dict exists $latest $point] || $time > [dict get $latest $point]} {
-      dict set latest $point $time
-    }
-  }
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  foreach {point time} [lrange [lsort -stride 2 -index 1 -real -decreasing $latest] 0 9] {
-    puts [format "Clock balance: %.3f ns below %s" $time $point]
-  }
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    set earliest [tcl::mathfunc::min {*}[dict values $latest]]
 
-  # Delay the early ones
-  set added 0
-  dict for {point time} $latest {
-    set count [expr {int(round(($target - $time) / $step))}]
-    if {$count <= 0} {
-      continue
+    # Delay the early ones
+    set added 0
+    dict for {point time} $latest {
+      set count [expr {int(floor(($target - $time) / $step))}]
+      if {$count <= 0} {
+        continue
+      }
+      set iterm [$block findITerm $point]
+      set box [[$iterm getInst] getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin $point] -location $location \
+          -buffer_name clock_balance -net_name clock_balance
+        incr added
+      }
     }
-    set iterm [$block findITerm $point]
-    set box [[$iterm getInst] getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin $point] -location $location \
-        -buffer_name clock_balance -net_name clock_balance
-      incr added
-    }
+    puts [format "Clock balance: %d %s points from %.3f to %.3f ns, %d delay buffers" [dict size $latest] \
+      $level $earliest $target $added]
+
+    # Legalize the chains before the next pass times them
+    detailed_placement
+    estimate_parasitics -placement
   }
-  puts [format "Clock balance: %d points, latest %.3f ns, %d delay buffers" [dict size $latest] $target $added]
 }

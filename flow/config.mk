@@ -109,22 +109,23 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cell_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 
 # Clock tree
-# flow/clock_trunk.tcl builds the core_clk trunk and sets the tree builder's
-# arguments for the nets below it. Balancing and timing repair run in
-# POST_CTS_TCL, after the SDC is read again so that the port budgets count
-# from the built tree.
+# flow/clock_trunk.tcl builds both trees whole: an inverter trunk, a tap for
+# each region of at most CPMD_GATE_SPLIT_SIZE sinks within
+# CPMD_GATE_SPLIT_DIAMETER um, a copy of each clock gate below the tap, and
+# leaves of at most CTS_CLUSTER_SIZE registers within CTS_CLUSTER_DIAMETER
+# um, sized for the 150 ps clock-pin slew. Balancing and timing repair run
+# in POST_CTS_TCL, after the SDC is read again so that the port budgets
+# count from the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CPMD_FUNC_SDC := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE = 40
-export CTS_CLUSTER_DIAMETER = 150
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 50
 export HOLD_SLACK_MARGIN = 0.05
-# Clock gates are copied for each group of at most this many registers
-# within this diameter (um), and each copy drives its group directly.
-export CPMD_GATE_SPLIT_SIZE = 40
-export CPMD_GATE_SPLIT_DIAMETER = 150
+export CPMD_GATE_SPLIT_SIZE = 600
+export CPMD_GATE_SPLIT_DIAMETER = 350
 
 # Global routing
 # Congestion is allowed, so that a run with overflow still reports its
@@ -146,24 +147,34 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # iteration (60,000 met1 shorts) and ran for 2.5 hours; 0.4 and 0.3 routed
 # trial 8 clean in 17 iterations. met3 and met4 keep 0.05.
 export CPMD_GRT_ADJUSTMENT ?= met1 0.4 met2 0.3 met3 0.05 met4 0.05
-# Antenna repair at global route (flow/route.tcl), once the route has no
-# overflow
+# Antenna repair at global route (flow/route.tcl), once the first route's
+# report lists at most CPMD_GRT_ANTENNA_GCELLS gcells over (the report lists
+# gcells that the layer assignment clears afterwards: trial 10's first route
+# listed 2 and its layer table showed no overflow)
 export CPMD_GRT_ANTENNAS ?= 1
+export CPMD_GRT_ANTENNA_GCELLS = 10
+# Overflow iterations of each incremental route after a repair; each
+# otherwise repeats the first route's 50 round any overflow
+export CPMD_GRT_INCREMENTAL_ITERATIONS = 10
+# Keep the trunk nets' rule of twice the width and spacing (0 removes it)
+export CPMD_GRT_CLOCK_NDR = 1
+# Repair design once more after the diodes (flow/route.tcl)
+export CPMD_GRT_SECOND_REPAIR = 1
 
 # Detailed routing
 # Iterations are bounded so that a run that does not converge still writes
-# its database and DRC report. Antenna repair is off here: its incremental
-# global route maze-routes round any gcell left over capacity, and at global
-# route it did not end within 25 minutes; on the global-routed database it
-# stopped with GRT-0183. flow/eco.tcl counts the nets that break the rule
-# and repairs them only with CPMD_ECO_ANTENNAS = 1.
+# its database and DRC report. flow/detail_route.tcl routes, writes the
+# routed database, and then repairs antennas with diodes in up to
+# MAX_REPAIR_ANTENNAS_ITER_DRT rounds, each followed by a detailed route of
+# the changed nets: trial 10 left 79 nets over the ratio with no repair
+# after detailed routing.
 export DETAILED_ROUTE_END_ITERATION = 24
 # The router gets the cores that the other stages leave free. Its result
 # repeats exactly at a fixed thread count, so the count is pinned here.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 export CPMD_ROUTE_THREADS = 14
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 
 # Routed ECO
 # flow/eco.tcl repairs what setup and hold misses the routed database still
@@ -207,7 +218,8 @@ cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_
 	HOLD_SLACK_MARGIN MACRO_HALO NUM_CORES
 grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS CPMD_GRT_ADJUSTMENT \
-	CPMD_GRT_ANTENNAS NUM_CORES
+	CPMD_GRT_ANTENNAS CPMD_GRT_ANTENNA_GCELLS CPMD_GRT_INCREMENTAL_ITERATIONS CPMD_GRT_CLOCK_NDR \
+	CPMD_GRT_SECOND_REPAIR NUM_CORES
 route_inputs = $(POST_GLOBAL_ROUTE_TCL) $(PRE_DETAIL_ROUTE_TCL)
 route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT NUM_CORES \
 	CPMD_ROUTE_THREADS

@@ -3,7 +3,63 @@
 # Keep a site free beside each tie cell before any legalization
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Congestion reports of this stage
+# Every route of the stage, the incremental ones within the stock repair
+# and the antenna repair among them, writes its overflow to the first
+# route's report, and only where gcells overflow. Each route is therefore
+# given a fresh file, which is then kept under a name of its own.
+set ::cpmd_stage_names [dict create \
+  congestion "first route" \
+  congestion_post_repair_design "after repair_design" \
+  congestion_post_repair_timing "after repair_timing" \
+  congestion_post_recover_power "after power recovery" \
+  congestion_post_antennas "after antenna repair" \
+  congestion_post_second_repair "after the second repair_design"]
+
+proc cpmd_overflow_gcells {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all {violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc cpmd_path_lines {side scene} {
+  set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 \
+    -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return [list "  no constrained path"]
+  }
+  set end [lindex $ends 0]
+  set points [get_property $end points]
+  set start_pin [get_property [lindex $points 0] pin]
+  set end_pin [get_property [lindex $points end] pin]
+  set lines [list [format "  slack %.3f ns, %d pins" [get_property $end slack] [llength $points]]]
+  lappend lines "  from [get_full_name $start_pin] ([get_name [get_property $end startpoint_clock]])"
+  lappend lines "  to   [get_full_name $end_pin] ([get_name [get_property $end endpoint_clock]])"
+
+  # Name the slowest transition on the path
+  set worst_slew 0
+  set worst_pin ""
+  foreach point $points {
+    set pin [get_property $point pin]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  lappend lines [format "  largest slew %.3f ns (slow corner) at %s" $worst_slew $worst_pin]
+  return $lines
+}
+
 if { ![grt::have_routes] } {
+  foreach name [dict keys $::cpmd_stage_names] {
+    file delete -force $::env(REPORTS_DIR)/$name.rpt
+  }
+
   # Reserve track share for detailed routing
   # The lower layers hold the cell pins and most local wires, so they keep
   # more tracks back. CPMD_GRT_ADJUSTMENT lists layer and share pairs
@@ -16,76 +72,189 @@ if { ![grt::have_routes] } {
     set_global_routing_layer_adjustment $layer $share
   }
 
-  # Let the incremental routes accept the overflow that the first route left
-  # The stock step reroutes after power recovery with -end_incremental and
-  # no -allow_congestion, so a few gcells over by one track stop the stage
+  # Count the overflow of every route
+  # The stock step reroutes after each repair with -end_incremental and no
+  # -allow_congestion, so a few gcells over by one track stop the stage
   # before it writes its database and guides. With GLOBAL_ROUTE_ARGS holding
-  # -allow_congestion, the incremental routes are given it too; the first
-  # route's congestion report still lists every overflowing gcell, and the
-  # detailed router resolves them or reports them as violations.
-  if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
-      && [info commands ::cpmd_stock_global_route] eq ""} {
+  # -allow_congestion, the incremental routes are given it too, with
+  # CPMD_GRT_INCREMENTAL_ITERATIONS overflow iterations in place of the first
+  # route's 50: each of them otherwise repeats all 50 round any overflow
+  # (about 15 minutes each at this size).
+  set ::cpmd_incremental_iterations 10
+  if {[info exists ::env(CPMD_GRT_INCREMENTAL_ITERATIONS)]} {
+    set ::cpmd_incremental_iterations $::env(CPMD_GRT_INCREMENTAL_ITERATIONS)
+  }
+  set ::cpmd_route_overflow [list]
+  if {[info commands ::cpmd_stock_global_route] eq ""} {
     rename ::global_route ::cpmd_stock_global_route
     proc ::global_route {args} {
-      if {[lsearch -exact $args -end_incremental] >= 0
-          && [lsearch -exact $args -allow_congestion] < 0} {
-        lappend args -allow_congestion
+      if {[lsearch -exact $args -start_incremental] >= 0} {
+        return [uplevel 1 [list ::cpmd_stock_global_route {*}$args]]
       }
+      set first $::global_route_congestion_report
+      set report $first
+      set index [lsearch -exact $args -congestion_report_file]
+      if {$index >= 0} {
+        set report [lindex $args [expr {$index + 1}]]
+      }
+      if {[lsearch -exact $args -end_incremental] >= 0} {
+        grt::set_congestion_iterations $::cpmd_incremental_iterations
+        if {[lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
+            && [lsearch -exact $args -allow_congestion] < 0} {
+          lappend args -allow_congestion
+        }
+      }
+      file delete -force $first $report
       uplevel 1 [list ::cpmd_stock_global_route {*}$args]
+      if {$report eq $first} {
+        file delete -force $::env(REPORTS_DIR)/congestion_first.rpt
+        if {[file exists $first]} {
+          file copy $first $::env(REPORTS_DIR)/congestion_first.rpt
+        }
+      } elseif {![file exists $report] && [file exists $first]} {
+        file rename $first $report
+      }
+      set name [file rootname [file tail $report]]
+      if {[dict exists $::cpmd_stage_names $name]} {
+        set name [dict get $::cpmd_stage_names $name]
+      }
+      lappend ::cpmd_route_overflow $name [cpmd_overflow_gcells $report]
     }
   }
 
-  # Route the clock nets at default width and spacing
-  # With overflow, the router drops the rule of three clock nets after each
-  # round of its overflow iterations and starts the round again, which did
-  # not end within the hour.
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
+  # Route the clock nets at default width and spacing, if asked
+  # With overflow, the router dropped the rule of three clock nets after each
+  # round of its overflow iterations and started the round again, which did
+  # not end within the hour; repair at global route also stopped once with
+  # GRT-0183 on a clock net. CPMD_GRT_CLOCK_NDR = 0 removes the rules that
+  # the tree builder gave the trunk nets; rules set further down stay.
+  if {[info exists ::env(CPMD_GRT_CLOCK_NDR)] && !$::env(CPMD_GRT_CLOCK_NDR)} {
+    set dropped 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr dropped
+      }
     }
+    utl::info FLW 947 "Non-default rules removed from $dropped nets (CPMD_GRT_CLOCK_NDR = 0)."
   }
+
+  # Route the clock tree above the cells
+  # Clock nets that drive no register (trunk, taps, gate copies' inputs and
+  # branches) stay on met3 and met4, where a millimetre of wire has a sixth
+  # of the resistance of met1 and met2; trial 8's tree, routed at default
+  # width among the detours, grew from 0.396 to 0.751 ns of skew.
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-met4
 } else {
-  # Repair antennas with margin
-  # Each round of diodes is followed by an incremental route, which repeats
-  # the router's overflow iterations (50 by default, 15 minutes each at this
-  # size, one thread). Two rounds of two iterations each are enough here:
-  # the nets whose diodes do not suffice gain nothing from more rounds
-  # (GRT-0243), and detailed routing repairs what its wires add.
-  # With overflow left, the incremental route after the diodes did not end
-  # within 25 minutes (maze routing of 4,598 nets round the overflow), so
-  # the repair waits for a route without overflow and is otherwise left to
-  # detailed routing.
-  set overflow 0
-  if {[file exists $::global_route_congestion_report]} {
-    set stream [open $::global_route_congestion_report]
-    set overflow [regexp -all {violation type} [read $stream]]
-    close $stream
+  set summary [list]
+
+  # Gate the antenna repair on the first route
+  # The report lists gcells that the layer assignment clears afterwards:
+  # trial 10's first route listed 2 and its layer table showed no overflow.
+  # CPMD_GRT_ANTENNA_GCELLS is the most that the repair lets through.
+  set overflow [lindex $::cpmd_route_overflow 1]
+  set overflow_limit 10
+  if {[info exists ::env(CPMD_GRT_ANTENNA_GCELLS)]} {
+    set overflow_limit $::env(CPMD_GRT_ANTENNA_GCELLS)
   }
+
+  # Repair antennas with margin
+  # The diodes go on before detailed routing, so that the router gets an
+  # antenna-clean netlist; each round is followed by an incremental route.
+  # With trial 8's 19 gcells over and 50 overflow iterations, the
+  # incremental route after the diodes did not end within 25 minutes (maze
+  # routing of 4,598 nets round the overflow), so the repair waits for a
+  # route with at most a few gcells over.
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_before.log
+  set antenna_nets [ant::antenna_violation_count]
+  lappend summary "Global route: $antenna_nets nets break an antenna rule before repair"
   if {!$::env(CPMD_GRT_ANTENNAS)} {
     utl::warn FLW 942 "Antenna repair at global route is off (CPMD_GRT_ANTENNAS = 0)."
-  } elseif {$overflow == 0} {
-    grt::set_congestion_iterations 2
-    repair_antennas -iterations 2 -ratio_margin 30
+    lappend summary "Global route: antenna repair off"
+  } elseif {$overflow <= $overflow_limit} {
+    set start [clock seconds]
+    repair_antennas -iterations 5 -ratio_margin 30
+
+    # Route the nets of the last round's diodes
+    # repair_antennas routes a round's diodes at the start of the next round,
+    # so after the last round their nets have no route, and the parasitics
+    # estimate stopped with EST-0005. A full route is the fallback where the
+    # incremental one leaves them open.
+    global_route -start_incremental
+    global_route -end_incremental \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+    if {[catch {estimate_parasitics -global_routing} message]} {
+      utl::warn FLW 948 "Incremental route after the diodes left nets open ($message), routing again."
+      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
+    set diodes 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      }
+    }
+    lappend summary [format "Global route: antenna repair took %d s, %d diodes in all" \
+      [expr {[clock seconds] - $start}] $diodes]
   } else {
     utl::warn FLW 940 "Antenna repair at global route skipped: $overflow gcells overflow."
+    lappend summary "Global route: antenna repair skipped for overflow"
+  }
+  # Repair design once more after the diodes
+  # The diodes, their jumpers and reroutes left 513 data pins over the slew
+  # limit after the first repair_design on trial 10 (grt 10a), 111 of them
+  # diode pins, which reach the routed layout unrepaired. The steps are the
+  # stock stage's own: the resizer reroutes each net that it changes, and the
+  # incremental window reroutes what legalization moves.
+  if {$::env(CPMD_GRT_SECOND_REPAIR)} {
+    set start [clock seconds]
+    estimate_parasitics -global_routing
+    repair_design_helper
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+    lappend summary [format "Global route: second repair_design took %d s" [expr {[clock seconds] - $start}]]
   }
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+  lappend summary "Global route: [ant::antenna_violation_count] nets break an antenna rule after repair"
   write_guides $::env(RESULTS_DIR)/route.guide
 
-  # Report overflow and slack at both corners
+  # Keep the first route's report for the congestion picture
+  file delete -force $::global_route_congestion_report
+  if {[file exists $::env(REPORTS_DIR)/congestion_first.rpt]} {
+    file copy $::env(REPORTS_DIR)/congestion_first.rpt $::global_route_congestion_report
+  }
+  foreach {name count} $::cpmd_route_overflow {
+    lappend summary "Global route: $name, $count gcells over capacity"
+  }
+
+  # Report slack and the worst paths at both corners
   estimate_parasitics -global_routing
-  set report [open $::env(REPORTS_DIR)/5_1_grt_summary.rpt w]
   foreach corner {slow fast} {
     foreach side {max min} {
-      set line [format "Global route: %s corner %s WNS %.3f ns, TNS %.3f ns" $corner \
+      lappend summary [format "Global route: %s corner %s WNS %.3f ns, TNS %.3f ns" $corner \
         [expr {$side eq "max" ? "setup" : "hold"}] [sta::worst_slack -$side -corner $corner] \
         [sta::total_negative_slack -$side -corner $corner]]
-      puts $line
-      puts $report $line
     }
+  }
+  lappend summary [format "Global route: %d pins over the slew limit, %d over the capacitance limit" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      lappend summary "Global route: $corner corner worst [expr {$side eq "max" ? "setup" : "hold"}] path"
+      lappend summary {*}[cpmd_path_lines $side $corner]
+    }
+  }
+  set report [open $::env(REPORTS_DIR)/5_1_grt_summary.rpt w]
+  foreach line $summary {
+    puts $line
+    puts $report $line
   }
   close $report
   report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
     -digits 3 > $::env(REPORTS_DIR)/5_1_grt_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 \
+    > $::env(REPORTS_DIR)/5_1_grt_fast_hold.rpt
 }
