@@ -45,6 +45,14 @@ cts 9                  3ca02d3   clock tree    -1.907     -416.608   +0.029  -- 
 grt 9 (stopped)        3ca02d3   global route  --         --         --      1,125     --     --              trial_8.rst
 route 8a               3ca02d3   detail route  --         --         --      --        0      --              trial_8.rst
 final 8                3ca02d3   sign-off      -3.854     -558.6     +0.019  --        0      871,356         trial_8.rst
+place 10               953e6f8   placement     -1.672     --         --      --        --     --              trial_10.rst
+cts 10                 953e6f8   clock tree    +0.039     0          +0.048  --        --     --              trial_10.rst
+grt 10                 953e6f8   global route  -0.887     -36.177    +0.056  0         --     --              trial_10.rst
+grt 10b                a08ba33   global route  -0.113     -0.363     +0.069  0         --     --              trial_10.rst
+route 10b              a08ba33   detail route  --         --         --      --        0      --              trial_10.rst
+final 10b (partial)    a08ba33   sign-off      pass       --         --      --        --     --              trial_10.rst
+cts 11                 f1ffda2   clock tree    +0.009     0          +0.058  --        --     --              trial_11.rst
+grt 11                 f1ffda2   global route  -0.005     -0.005     -0.057  0         --     --              trial_11.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -57,4 +65,7 @@ sign-off's cell_area_um2 figure. Place 8's area is that of global placement
 iteration, grt 9's of its 15th. Final 8's figures are sign-off's at the
 slow corner in the func mode (TNS is the sum over the failing endpoints),
 hold at the fast corner; its DRC is sign-off's drc and routing groups. The
-placed figures include taps and repair buffers.
+placed figures include taps and repair buffers. Final 10b's sign-off run
+ended with its machine: its setup figure is the ``func`` slow-corner group,
+which passed. Trial 10b's router figure is from commit a08ba33's settings
+run from a work tree of 953e6f8 with ``SKIP_INCREMENTAL_REPAIR = 0``.

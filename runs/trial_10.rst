@@ -112,3 +112,39 @@ correlator_2  41%           81%          63%          30%          20%          
 correlator_3  42%           80%          64%          29%          20%          0
 output        41%           74%          53%          12%          17%          0
 ============  ============  ===========  ===========  ===========  ===========  ===========
+
+Detailed route and sign-off of trial 10b
+----------------------------------------
+
+Trial 10b (the flow of 953e6f8 with ``SKIP_INCREMENTAL_REPAIR = 0``, the old
+clock tree) was routed on 14 threads: the router's count fell from 60,954
+violations after the first iteration to none after the 14th, in about 75
+minutes. The final stage and the GDS followed, and ``signoff run`` was
+started on the result. The run ended with the build machine before its
+summary was written, so the figures below are the groups that it had
+reported by then, read from its log at the time. The build folder and the
+logs were lost with the machine.
+
+=====================================  ==========================================
+group or check                         result
+=====================================  ==========================================
+lock, design, size, structure, equiv   pass
+bench, crossings, coverage             pass
+grid, placement, macros                pass
+parasitics, corners                    pass
+setup, func, ss_100C_1v60              pass
+hold, shift                            -0.114 ns slow, -0.095 typical, -0.071
+                                       fast (scan_in[2] to a lane SCD pin)
+slew, ss                               2,573 pins over, worst 1.657 ns on the
+                                       clock pins of the APB slave (pclk had
+                                       no tree)
+capacitance, ss                        SRAM u_ring_ram_1 dout0[9] at 68 fF
+                                       (limit 27.56 fF), port pclk at 220 fF
+antenna                                79 nets, ratios about 400 to 470 on met1
+                                       (correlator word nets)
+=====================================  ==========================================
+
+Setup in ``func`` at the slow corner passed on the routed layout, the first
+trial to do so (trial 8: -3.854 ns). What stayed open went to trial 12:
+hold from the scan inputs, the old tree's clock slew and ``pclk``, and the
+antenna nets that detailed routing left after the repair at global route.
