@@ -235,14 +235,7 @@ set trunk_master sky130_fd_sc_hd__inv_16
 set trunk_nets {}
 
 # Find the channel between the macro rows
-# A hub net that crosses the lower macro row is routed round it through a
-# gap between two columns. Tree 10c's global route ran such a net, from a
-# hub below the row to taps in the channel, 0.85 ns slow at the slow corner.
-# Below the first level, groups are therefore split into taps of the
-# channel and taps of the rest, and a hub for channel taps whose parent
-# lies outside the channel stands in the channel at the mouth of the gap
-# nearest its taps, so that its input net runs straight up the gap.
-global channel_bottom channel_top channel_east gap_centres
+global channel_bottom channel_east
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -253,42 +246,11 @@ foreach inst [$block getInsts] {
 }
 set lower_row [lsort -real -index 1 $macro_boxes]
 set channel_bottom [expr {[lindex $lower_row 0 3] + $::env(MACRO_HALO)}]
-set channel_top [expr {[lindex $lower_row end 1] - $::env(MACRO_HALO)}]
 set channel_east [expr {[tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]] + $::env(MACRO_HALO)}]
-set column_xs [lsort -real -unique [lmap box $macro_boxes {lindex $box 0}]]
-set gap [expr {[lindex $column_xs 0] - [$core xMin] / double($dbu)}]
-set gap_centres [lmap x $column_xs {expr {$x - $gap / 2.0}}]
-puts [format "Clock tree: channel from y %.1f to %.1f um, west of x %.1f um, %d gaps" \
-  $channel_bottom $channel_top $channel_east [llength $gap_centres]]
+set west_gap [expr {([lindex [lsort -real [lmap box $macro_boxes {lindex $box 0}]] 0] + [$core xMin] / double($dbu)) / 2.0}]
 
-proc in_channel {x y} {
-  global channel_bottom channel_east
-  return [expr {$y >= $channel_bottom && $x < $channel_east}]
-}
-
-# Split taps into about count groups, those of the channel apart
-proc split_taps {taps count by_band} {
-  set inside {}
-  set outside {}
-  foreach tap $taps {
-    if {[in_channel [lindex $tap 1] [lindex $tap 2]]} {
-      lappend inside $tap
-    } else {
-      lappend outside $tap
-    }
-  }
-  if {!$by_band || $count < 2 || [llength $inside] == 0 || [llength $outside] == 0} {
-    return [split_sinks $taps [expr {int(ceil([llength $taps] / double($count)))}] 1e9]
-  }
-  set count_inside [expr {max(1, min($count - 1, round($count * [llength $inside] / double([llength $taps]))))}]
-  set count_outside [expr {$count - $count_inside}]
-  return [concat \
-    [split_sinks $outside [expr {int(ceil([llength $outside] / double($count_outside)))}] 1e9] \
-    [split_sinks $inside [expr {int(ceil([llength $inside] / double($count_inside)))}] 1e9]]
-}
-
-proc build_trunk {name x y net taps fanouts shares {level 0}} {
-  global trunk_master trunk_nets channel_bottom gap_centres
+proc build_trunk {name x y net taps fanouts shares} {
+  global trunk_master trunk_nets
   lappend trunk_nets $net
   if {[llength $fanouts] == 0} {
     foreach tap $taps {
@@ -296,29 +258,52 @@ proc build_trunk {name x y net taps fanouts shares {level 0}} {
     }
     return
   }
+  set size [expr {int(ceil([llength $taps] / double([lindex $fanouts 0])))}]
   set index 0
-  foreach group [split_taps $taps [lindex $fanouts 0] [expr {$level > 0}]] {
+  foreach group [split_sinks $taps $size 1e9] {
     lassign [centroid $group] group_x group_y
     set share [lindex $shares 0]
     set hub_x [expr {$x + $share * ($group_x - $x)}]
     set hub_y [expr {$y + $share * ($group_y - $y)}]
-    if {[in_channel $group_x $group_y] && ![in_channel $x $y]} {
-      set hub_x [lindex [lsort -real -index 1 [lmap centre $gap_centres \
-        {list $centre [expr {abs($centre - $group_x)}]}]] 0 0]
-      set hub_y [expr {$channel_bottom + 3.0}]
-    }
     set hub_net [clock_cell ${name}_$index $trunk_master $hub_x $hub_y $net]
-    build_trunk ${name}_$index $hub_x $hub_y $hub_net $group [lrange $fanouts 1 end] \
-      [lrange $shares 1 end] [expr {$level + 1}]
+    build_trunk ${name}_$index $hub_x $hub_y $hub_net $group [lrange $fanouts 1 end] [lrange $shares 1 end]
     incr index
   }
 }
+
+# Split the taps of the channel from the rest
+# A hub net that crosses the lower macro row is routed round it through a
+# gap between two columns: in tree 10c's global route such a net, from a hub
+# below the row to taps in the channel, rose in 0.85 ns at the slow corner.
+# The channel's taps therefore get a trunk of their own: a clkbuf_16 beside
+# the root drives a net straight up the west gap to a hub at the channel's
+# west end, and two levels of hubs follow along the channel. Both trunks
+# have four inverters. A second root on the pin net instead slowed every
+# sink by 0.2 ns, since the pin's driver then saw two inv_16 inputs.
+set south_taps {}
+set channel_taps {}
+foreach tap $taps {
+  if {[lindex $tap 2] >= $channel_bottom && [lindex $tap 1] < $channel_east} {
+    lappend channel_taps $tap
+  } else {
+    lappend south_taps $tap
+  }
+}
+puts [format "Clock tree: %d taps in the channel (from y %.1f um, west of x %.1f um), %d outside" \
+  [llength $channel_taps] $channel_bottom $channel_east [llength $south_taps]]
 
 set port_box [[$block findBTerm core_clk] getBBox]
 set root_x [expr {[$core xMin] / double($dbu) + 3}]
 set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set root_net [clock_cell clock_trunk $trunk_master $root_x $root_y $port_net]
-build_trunk clock_trunk $root_x $root_y $root_net $taps {2 4 4} {0.45 0.35 0.5}
+build_trunk clock_trunk $root_x $root_y $root_net $south_taps {2 4 4} {0.45 0.35 0.5}
+if {[llength $channel_taps] > 0} {
+  set channel_root [clock_cell clock_trunk_channel $tap_master $root_x [expr {$root_y + 3}] $root_net]
+  lappend trunk_nets $channel_root
+  set hub_y [expr {$channel_bottom + 3}]
+  set hub_net [clock_cell clock_trunk_channel_0 $trunk_master $west_gap $hub_y $channel_root]
+  build_trunk clock_trunk_channel_0 $west_gap $hub_y $hub_net $channel_taps {2 4} {0.6 0.7}
+}
 puts "Clock tree: [llength $trunk_nets] trunk nets"
 
 # Route the trunk on met3 and met4 at twice the width and spacing
