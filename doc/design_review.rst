@@ -62,8 +62,8 @@ specification and has a test.
 case   severity  failing case                                     outcome                                          covered by
 =====  ========  ===============================================  ===============================================  ==============================================
 R1     high      A deadline release after an input gap made the   Fixed. The two macros of a pair take the even    Bench run ``gap`` (full rate with one
-                 traceback read a region while the writer still  and odd words, so the traceback never reads one  100-cycle gap in block 0), bit-exact, with the
-                 wrote it, on one single-port macro.              macro twice in a row, and a colliding write      latency bound.
+                 traceback read a region while the writer         and odd words, so the traceback never reads one  100-cycle gap in block 0), bit-exact, with the
+                 still wrote it, on one single-port macro.        macro twice in a row, and a colliding write      latency bound.
                                                                   waits one cycle. The traceback never stalls.
 R2     medium    A deadline could release a block that was not    Fixed. The release pointer moves by the chunk    Bench run ``slow`` (one symbol in 10 cycles,
                  complete, with no rule for its remaining         size, the next release starts there, and a       with stops), bit-exact, and the model's
@@ -178,4 +178,49 @@ FR11   low       The eight chains are not assigned to areas or    No change. The
                                                                   the clock changes.
 FR12   low       The rail current of 0.1 uA/um is not derived     The specification derives it from the            The sign-off IR check (FR1).
                  from the workload's power.                       workload's 115 mW.
+=====  ========  ===============================================  ===============================================  ==============================================
+
+Clock tree revision review
+--------------------------
+
+The clock trees built by the flow's own script (an inverter trunk, taps,
+gate copies at the taps, 16-register leaves, a ``pclk`` tree, and a trunk
+of its own for the channel's taps) were reviewed against the statement of
+work and the plan by one reviewer who had no part in them. The reviewer
+read the specification's Clock trees section as it stood before trial 12,
+whose budget table still gave tree 10c's latest path.
+
+=====  ========  ===============================================  ===============================================  ==============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ==============================================
+CR1    high      The budget table gives tree 10c's latest path,   The table now has a row for the channel's        flow/check_clock_tree.py on the final
+                 not the channel trunk, whose riser adds a        riser and gives the final tree's latest          database with its SPEF, per branch, at every
+                 stage, so the channel branch may become the      paths. The insertion limit is a listed miss      corner and mode (trial 12).
+                 latest against a 3.5 ns cap with no margin.      with its best figure.
+CR2    high      The section does not say what drives the         The specification states that the root's         The sign-off structure and clocks groups, the
+                 channel's clkbuf_16. Driven from the pin, the    output drives the riser. A first form with a     scan shift simulation and the bench on the
+                 channel would see an inverted clock.             second root on the pin was built and dropped.    final netlist (trial 12).
+CR3    high      No limit is set on the skew between the SRAM     No change. The SRAM clock pins hang on branch    Sign-off setup and hold at every corner on
+                 clock pins and the registers that write or       buffers with no leaf, balanced with the rest,    every macro path, and the SRAM pin arrivals
+                 read them.                                       and every macro path is timed at sign-off.       of flow/check_clock_tree.py (trial 12).
+CR4    medium    The channel shares only the pin and the root     No change. Every crossing path between the       Sign-off hold at the fast corner with SPEF and
+                 with the south band, so derates act on nearly    trunks is timed with the 5% derates at every     derates, and the fast-corner skew of
+                 the whole insertion of their crossing paths.     corner.                                          flow/check_clock_tree.py (trial 12).
+CR5    medium    The gate copies' enables fan out across the      No change. OpenSTA times each copy's enable      Sign-off setup in ``func`` at the slow corner
+                 die and are clocked early.                       against that copy's own clock, and repair        (trial 12).
+                                                                  treats those paths as any other.
+CR6    medium    Which transition limit binds the clock path is   The SDC's 0.5 ns design-wide limit binds every   flow/check_clock_tree.py (tree slew at every
+                 not said, and the SRAM clock pins have no        pin of both trees, the SRAM clock pins           corner, clock-pin slew at the typical corner)
+                 target.                                          included.                                        and the sign-off electrical and clocks groups.
+CR7    medium    The insertion that the parent balances to is     The integration notes give the insertion and     The integration notes' clock latency table,
+                 not given per corner and mode, and the pin's     skew per corner from the final run, counted      from flow/check_clock_tree.py on the final
+                 driver model may be counted twice.               from the pin with the driver model's delay.      database (trial 12).
+CR8    medium    Hub positions in the channel are not given, and  The channel's hubs are placed by the script in   Global route without overflow and the tree
+                 a hub net may exceed the 1.3 mm rule or crowd    the channel, and their nets stay on met3 and     slew of flow/check_clock_tree.py at global
+                 the channel and the west gap.                    met4.                                            route and on the final database (trial 12).
+CR9    low       The pin's position is not fixed.                 ``core_clk`` is placed on the west edge within   The floorplan check in CI (pin sides).
+                                                                  40 um of the south-west corner.
+CR10   low       Shift hold across trees and lockup latches is    No change. Chains change clock only through a    Sign-off hold in ``shift`` at every corner,
+                 not discussed.                                   lockup latch.                                    and the scan shift simulation on the final
+                                                                                                                   netlist (trial 12).
 =====  ========  ===============================================  ===============================================  ==============================================

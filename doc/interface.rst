@@ -125,7 +125,7 @@ case                                                outcome
                                                     boundary or the next
 CLEAR and a counter event in one cycle              the clear wins and the event is not
                                                     counted
-APB read of a snapshot or quality word while it    returns the old or the new word; which is
+APB read of a snapshot or quality word while it     returns the old or the new word; which is
 is written                                          free
 ``core_rst_n`` asserted during an access to the     the access ends with ``PSLVERR`` and no
 core                                                effect is promised, unless the core had

@@ -132,19 +132,19 @@ and the result is :math:`(a, b)`, :math:`(b, -a)`, :math:`(-a, -b)` or
 Word lengths
 ~~~~~~~~~~~~
 
-=====================  ========  ===========  ========  =====================================
-word                   bits      quantization overflow  range and reason
-=====================  ========  ===========  ========  =====================================
-sample I, Q            10 s      (input)      (input)   -512..511
-de-tilted sample       11 s      RND          none      -724..724, exhaustive over all inputs
-correlator term        11 s      RND          none      -727..727, exhaustive over all
-                                                        de-tilted samples and all p
-correlation C          12 s      exact        none      sum of two terms, -1454..1454
-branch metric          13 s      RND          none      :math:`|C| \cdot 1.0018 + 1/2 < 1458`
-path metric            15 u      exact        WRAP      compared by modulo subtraction
-best-metric step       15 s      exact        WRAP      -1457..1457
-quality growth         24 s      exact        WRAP      one block, at most 373,000
-=====================  ========  ===========  ========  =====================================
+=====================  ========  ============  ========  =====================================
+word                   bits      quantization  overflow  range and reason
+=====================  ========  ============  ========  =====================================
+sample I, Q            10 s      (input)       (input)   -512..511
+de-tilted sample       11 s      RND           none      -724..724, exhaustive over all inputs
+correlator term        11 s      RND           none      -727..727, exhaustive over all
+                                                         de-tilted samples and all p
+correlation C          12 s      exact         none      sum of two terms, -1454..1454
+branch metric          13 s      RND           none      :math:`|C| \cdot 1.0018 + 1/2 < 1458`
+path metric            15 u      exact         WRAP      compared by modulo subtraction
+best-metric step       15 s      exact         WRAP      -1457..1457
+quality growth         24 s      exact         WRAP      one block, at most 373,000
+=====================  ========  ============  ========  =====================================
 
 The largest rotation gain of the constant pairs is
 :math:`\sqrt{237^2 + 98^2}/256 = 1.0018`, which gives the branch metric bound
@@ -294,7 +294,7 @@ the table hold their value and are clock-gated).
 ====  ===========================================  ===========================================
 cyc   BM_LANES = 32                                BM_LANES = 64
 ====  ===========================================  ===========================================
-c0    lane select register: :math:`C(u, t_1(m),   lane select register: :math:`C(u, t_1(m),
+c0    lane select register: :math:`C(u, t_1(m),    lane select register: :math:`C(u, t_1(m),
       t_2(m))` for issue A                         t_2(m))`
 c1    lane result: candidate of issue A; lane      lane result: candidate
       select register: issue B
@@ -599,7 +599,8 @@ The tree is built in five parts:
 =========  ================================  ==================================
 part       cells                             placement and wiring
 =========  ================================  ==================================
-root       one ``inv_16``                    at the pin on the west edge
+root       one ``inv_16``                    at the pin, on the west edge within
+                                             40 um of the south-west corner
 trunk      ``inv_16`` hubs on three levels,  each level splits its taps in two
            two, eight and 32 hubs            or four groups, with a hub part of
                                              the way to each group; met3 and
@@ -615,13 +616,16 @@ leaf       ``clkbuf_8``                      at the centre of at most 16
                                              registers within 50 um
 =========  ================================  ==================================
 
-Below the first level, each level splits the taps of the channel between
-the macro rows apart from the others. A hub for channel taps whose parent
-stands outside the channel is placed in the channel at the mouth of the gap
-nearest its taps, so that its input net runs straight up the gap and no hub
-net crosses a macro row. Tree 10c, which split by halves alone, left a hub
-below the lower row driving taps in the channel; global routing took that
-net round through a gap, and its far end rose in 0.85 ns at the slow corner.
+The taps in the channel between the macro rows have a trunk of their own.
+A ``clkbuf_16`` beside the root, driven by the root's output, drives a net
+straight up the gap west of
+the first macro column to an ``inv_16`` hub at the channel's west end,
+which drives two hubs and they eight more along the channel. No hub net
+therefore crosses a macro row, and the channel's taps see the same four
+inversions as the others. Tree 10c split the taps by halves alone and left
+a hub below the lower row driving taps in the channel. Global routing took
+that net round through a gap, and its far end rose in 0.85 ns at the slow
+corner.
 
 Every register is reached through the root, three hubs, a tap, a gate or
 its buffer and a leaf. The four inverters bring the clock to the taps

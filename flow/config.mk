@@ -172,7 +172,7 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # The router gets the cores that the other stages leave free. Its result
 # repeats exactly at a fixed thread count, so the count is pinned here.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
-export CPMD_ROUTE_THREADS = 14
+export CPMD_ROUTE_THREADS = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 
