@@ -220,6 +220,38 @@ foreach net [lsort -unique $gate_nets] {
     odb::dbNet_destroy $net
   }
 }
+# Split taps with many branches
+# A region of many small gated groups (the lanes) gave one tap 34 loads and
+# 0.56 ns of slew at the slow corner, which the balancing buffers behind it
+# turned into the latest path. Such a tap's loads are shared among taps of
+# at most CPMD_TAP_BRANCHES loads, each at the centre of its own.
+set tap_count [llength $taps]
+for {set index 0} {$index < $tap_count} {incr index} {
+  set tap [lindex $taps $index 0]
+  set net [[$tap findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [list $iterm {*}[sink_location $iterm]]
+    }
+  }
+  if {[llength $loads] <= $::env(CPMD_TAP_BRANCHES)} {
+    continue
+  }
+  set groups [split_sinks $loads $::env(CPMD_TAP_BRANCHES) 1e9]
+  lassign [centroid [lindex $groups 0]] tap_x tap_y
+  $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+  lset taps $index [list $tap $tap_x $tap_y]
+  set part 1
+  foreach group [lrange $groups 1 end] {
+    lassign [centroid $group] tap_x tap_y
+    set name clock_tap_${index}_$part
+    move_sinks $group [clock_cell $name $tap_master $tap_x $tap_y ""]
+    lappend taps [list [$block findInst $name] $tap_x $tap_y]
+    incr part
+  }
+}
+
 puts "Clock tree: [llength $taps] taps, [dict get $counts branches] branches,\
   [dict get $counts copies] gate copies, [dict get $counts leaves] leaves"
 
