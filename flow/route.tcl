@@ -13,8 +13,7 @@ set ::cpmd_stage_names [dict create \
   congestion_post_repair_design "after repair_design" \
   congestion_post_repair_timing "after repair_timing" \
   congestion_post_recover_power "after power recovery" \
-  congestion_post_antennas "after antenna repair" \
-  congestion_post_second_repair "after the second repair_design"]
+  congestion_post_antennas "after antenna repair"]
 
 proc cpmd_overflow_gcells {file} {
   if {![file exists $file]} {
@@ -59,6 +58,15 @@ if { ![grt::have_routes] } {
   foreach name [dict keys $::cpmd_stage_names] {
     file delete -force $::env(REPORTS_DIR)/$name.rpt
   }
+
+  # Repair design with margin
+  # The diodes, jumpers and reroutes of the antenna repair come after the
+  # stock repair_design and left 513 data pins over the slew limit on trial
+  # 10 (grt 10a), 111 of them diode pins. A second repair_design after the
+  # diodes stopped with EST-0104 (inconsistent parasitics state), so the
+  # stock one repairs to 80% of the slew and capacitance limits instead.
+  set ::env(SLEW_MARGIN) 20
+  set ::env(CAP_MARGIN) 20
 
   # Reserve track share for detailed routing
   # The lower layers hold the cell pins and most local wires, so they keep
@@ -199,22 +207,6 @@ if { ![grt::have_routes] } {
   } else {
     utl::warn FLW 940 "Antenna repair at global route skipped: $overflow gcells overflow."
     lappend summary "Global route: antenna repair skipped for overflow"
-  }
-  # Repair design once more after the diodes
-  # The diodes, their jumpers and reroutes left 513 data pins over the slew
-  # limit after the first repair_design on trial 10 (grt 10a), 111 of them
-  # diode pins, which reach the routed layout unrepaired. The steps are the
-  # stock stage's own: the resizer reroutes each net that it changes, and the
-  # incremental window reroutes what legalization moves.
-  if {$::env(CPMD_GRT_SECOND_REPAIR)} {
-    set start [clock seconds]
-    estimate_parasitics -global_routing
-    repair_design_helper
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
-    lappend summary [format "Global route: second repair_design took %d s" [expr {[clock seconds] - $start}]]
   }
   check_placement -verbose
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
