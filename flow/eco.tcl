@@ -83,6 +83,21 @@ proc cpmd_eco_antennas {report label} {
 source [file join [file dirname [file normalize [info script]]] unique_names.tcl]
 cpmd_unique_net_names $block
 
+# Connect the supply pins of the do-not-touch cells
+# global_connect passes by cells marked do-not-touch (ODB-0383), which left
+# the 55 clock trunk cells of trial 12 with no supply nets.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
 set_propagated_clock [all_clocks]
 cpmd_eco_extract "routed"
 set slacks [cpmd_eco_slacks $report "routed"]
