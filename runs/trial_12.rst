@@ -125,3 +125,54 @@ the buffered select tree of the quarter-word multiplexers to
 corner is now ``scan_in[2]`` into a lane's SCD pin at +0.230 ns, which the
 flow's hold repair reached through the flow SDC (trial 10b: -0.114 ns at
 sign-off).
+
+Detailed route (route 12)
+-------------------------
+
+The router took the design from 70,963 violations after its first
+iteration to none after the 19th, in 3,970 s on 12 threads, and
+flow/detail_route.tcl wrote the routed database before the antenna
+repair. That repair then found 79 nets over the ratio, and its three
+rounds of diodes and incremental routes left 5, 1 and no nets (957, 531
+and 347 s). The stage took 1 h 37 min.
+
+Final stage and extraction (final 12)
+-------------------------------------
+
+The final stage's own extraction (flow/eco.tcl, no repair round) read:
+
+::
+
+    ECO routed: slow corner setup WNS 0.087 ns, TNS 0.000 ns
+    ECO routed: slow corner hold WNS 0.114 ns, TNS 0.000 ns
+    ECO routed: fast corner setup WNS 4.369 ns, TNS 0.000 ns
+    ECO routed: fast corner hold WNS 0.012 ns, TNS 0.000 ns
+    ECO routed: 0 nets break an antenna rule
+
+The first sign-off run on this layout failed the grid group: the 55 clock
+trunk cells had no supply nets, since ``global_connect`` passes by cells
+marked do-not-touch (ODB-0383). The final stage now connects them (commit
+b806087), and final 12 was written again from the same routed database
+(``do-finish``, ``do-gds``); a test session on the first final database
+showed the 220 open supply pins fall to none.
+
+flow/check_clock_tree.py on the final database with its SPEF:
+
+=======================  ===========  ===========  ===========
+figure                   slow         typical      fast
+=======================  ===========  ===========  ===========
+insertion (ns)           3.626        2.086        1.453
+skew (ns)                0.666        0.371        0.259
+clock_trunk_0 (west)     3.082-3.474  1.736-1.986  1.195-1.383
+clock_trunk_1 (east)     3.126-3.626  1.785-2.086  1.247-1.453
+clock_trunk_channel      2.960-3.280  1.715-1.894  1.194-1.324
+SRAM clock pins          3.080-3.267  1.768-1.878  1.233-1.314
+tree slew, worst         0.486        0.334        0.270
+clock pins over 150 ps   --           0 of 7,298   --
+pclk insertion, skew     0.672, 0.011 0.386, 0.008 --
+=======================  ===========  ===========  ===========
+
+Insertion and skew miss their limits at the slow corner only. Against
+the global-route estimate the channel's trunk arrived 0.3 ns earlier once
+routed on met3 and met4 at its wider rule, and the east branch 0.13 ns
+later, while the balancing chains had been set from placement estimates.
