@@ -12,11 +12,12 @@ their west and east ends. The ports and registers are given in the interface
 description, and the function and its timing in the specification.
 
 Each figure below names the run it comes from, as listed in the run table
-(Runs). Trial 8 went through a full sign-off run and did not pass it. It
-missed setup at the slow corner, hold in the shift mode, the clock checks,
-slew and capacitance limits and the antenna rule. Later layouts changed the
-clock trees, the south band and its met4 straps, so a trial 8 figure
-describes that layout only.
+(Runs). The final layout is that of trial 12. Its sign-off run leaves three
+groups open on a few items (setup at the slow corner on one endpoint, slew
+on nets that carry many antenna diodes, and one SRAM output's
+capacitance), and the ``core_clk`` tree misses its insertion and skew
+limits at the slow corner. Figures from trial 8 describe that earlier
+layout only.
 
 Clocks and resets
 -----------------
@@ -68,18 +69,19 @@ Clock latency
 Insertion is counted from the block's clock pins, the delay of the
 ``sky130_fd_sc_hd__buf_2`` driver model into the root included, so balance
 your tree to the pin and do not count that driver again. The figures are
-flow/check_clock_tree.py's after the tree step of trial 12 (placement
-estimates, ``func`` and ``shift`` alike):
+flow/check_clock_tree.py's on the final layout of trial 12 with its
+extracted parasitics (``func`` and ``shift`` alike). Insertion and skew
+miss their limits of 3.5 ns and 0.6 ns at the slow corner:
 
 =============  =========  ================  =========  ==================
 clock, corner  earliest   latest            skew       SRAM clock pins
 =============  =========  ================  =========  ==================
-core_clk, ss   3.335 ns   3.596 ns          0.261 ns   3.427 to 3.541 ns
-core_clk, tt   1.889      2.084             0.194      1.958 to 2.036
-core_clk, ff   1.301      1.456             0.155      1.354 to 1.427
-pclk, ss       0.681      0.691             0.009      --
-pclk, tt       0.390      0.397             0.006      --
-pclk, ff       0.271      0.275             0.005      --
+core_clk, ss   2.960 ns   3.626 ns          0.666 ns   3.080 to 3.267 ns
+core_clk, tt   1.715      2.086             0.371      1.768 to 1.878
+core_clk, ff   1.194      1.453             0.259      1.233 to 1.314
+pclk, ss       0.661      0.672             0.011      --
+pclk, tt       0.378      0.386             0.008      --
+pclk, ff       0.262      0.268             0.006      --
 =============  =========  ================  =========  ==================
 
 Port budgets
@@ -334,11 +336,12 @@ runs with a 30% margin on the ratio in up to five rounds, followed by an
 incremental route, when the first route leaves at most 10 gcells over
 capacity. After detailed routing, up to three more rounds insert diodes where
 the routed wires break the rule, and each round routes the changed nets
-again. In trial 8 neither repair ran, and its sign-off run found 801 nets
-over the ratio. The final count comes from the sign-off run of the final
-layout.
-
-The antenna diodes of the final layout are counted in its sign-off record (trial 12).
+again. The final layout of trial 12 holds 2,788 diodes
+(``sky130_fd_sc_hd__diode_2``), 2,657 of them from the repair at global
+route. Detailed routing left 79 nets over the ratio, and its three rounds of
+diodes took them to none, which the sign-off antenna check confirms. Note
+that on a few nets of the history unit many diodes share one driver, and
+those nets miss the slew limit at sign-off.
 
 Scan and test
 -------------

@@ -634,21 +634,25 @@ which makes theirs the shortest branch of the tree. Taps and branches that
 arrive early are delayed by chains of ``clkbuf_2`` ahead of their inputs,
 until every branch is within 0.2 ns of the latest.
 
-The budget at the slow corner, with the 5% late derate and the flow's
-estimate of met3 wiring, stands beside the latest path of the built tree
-before balancing (tree 10c on the placement of trial 10). The tap stage is
-over its share, and the tree's insertion is 3.38 ns once balanced.
+The budget at the slow corner, with the 5% late derate, stands beside the
+latest path of the final layout of trial 12 (extracted parasitics). That
+sink, a register of the ACS, lies below the east half of the trunk, and
+three balancing buffers on its path had been set from placement estimates.
+Routing then moved the channel's branch 0.3 ns earlier and the east half
+later, so the insertion misses its limit by the balancing it carries.
 
 ==============================  ========  ============================
-part                            budget    latest path (ns)
+part                            budget    latest path, final (ns)
 ==============================  ========  ============================
-pin, ``buf_2`` model            0.25      0.23
-root, about 1.3 mm              0.30      0.30
-trunk hubs, three levels        1.30      1.32
-tap                             0.55      0.65
-gate or branch buffer           0.50      0.53
-leaf                            0.30      0.32
-total                           3.20      3.35
+pin, ``buf_2`` model            0.25      0.22
+root                            0.30      0.26
+trunk hubs, three levels        1.30      1.15
+channel riser (channel only)    --        not on the latest path
+balancing chains                --        0.80
+tap                             0.55      0.41
+gate or branch buffer           0.50      0.42
+leaf                            0.30      0.36
+total                           3.20      3.62
 ==============================  ========  ============================
 
 The trunk's stage length follows from the delay of one stage driving a
@@ -734,11 +738,13 @@ west          sample input (north), APB slave and  at most 50%
               registers (south, beside the APB
               pins)
 correlators   correlator 0 (north), 1 (south)      at most 50%
-lanes         lanes of symbol 0 (north), 1 (south) at most 50%
+lanes         lanes of symbol 0 (north), 1         at most 50%
+              (south)
 middle        ACS and trellis control, a sixth of  at most 35%
               the band's height clear above and
               below
-lanes         lanes of symbol 2 (north), 3 (south) at most 50%
+lanes         lanes of symbol 2 (north), 3         at most 50%
+              (south)
 correlators   correlator 2 (north), 3 (south)      at most 50%
 east          output halves and packing            at most 50%
 ============  ===================================  ==========================
