@@ -297,31 +297,24 @@ inside the die edge, so your met5 must reach across the margin of the block
 to each end. ``make check-power-sources`` compares the feed points in the
 sign-off configuration with the final database.
 
-The workload draws 114.86 mW at the typical corner (trial 8 sign-off),
-about 64 mA on each rail at 1.8 V, so each feed point carries about 0.5 mA
-on average. Each SRAM counts 4 mW in the drop analysis.
+The workload draws 116 mW at the typical corner (trial 12 sign-off), about
+64 mA on each rail at 1.8 V, so each feed point carries about 0.5 mA on
+average. Each SRAM counts 4 mW in the drop analysis.
 
 =====  ==============================================  ========================  ===============
 rail   run                                             feed                      static drop
 =====  ==============================================  ========================  ===============
-VDD    trial 8 sign-off IR check, edge feed points     both ends of each met5    0.330% (5.9 mV)
+VDD    trial 12 sign-off IR check, final layout        both ends of each met5    0.349% (6.28 mV)
                                                        strap
-VSS    trial 8 sign-off IR check, edge feed points     both ends of each met5    0.326% (5.9 mV)
+VSS    trial 12 sign-off IR check, final layout        both ends of each met5    0.349% (6.29 mV)
                                                        strap
 =====  ==============================================  ========================  ===============
 
-These figures are recorded in the design review (section Floorplan revision
-review, finding FR1). The full trial 8 sign-off run gave 0.029% on ``VDD``
-and 0.026% on ``VSS`` because it fed the grid over the whole length of each
-met5 strap. Those figures do not apply to the feed from the chip. The grid of
-trial 8 kept all met4 straps in the south band, and no sign-off IR check has
-run on the trimmed grid yet.
-
-The drop limit is 3% of the 1.8 V supply (54 mV) on each rail, and it covers
-the block and the grid of the chip together, since the drops add. With the
-trial 8 edge-feed figures, the grid of the chip may add up to 2.67%
-(48.1 mV) on each rail between the supply and the strap ends. When the drop
-of the final layout is known, take the share as 3% less that drop.
+These figures include the south band's met4 straps at their wider pitch.
+The drop limit is 3% of the 1.8 V supply (54 mV) on each rail, and it
+covers the block and the grid of the chip together, since the drops add.
+The grid of the chip may therefore add up to 2.65% (47.7 mV) on each rail
+between the supply and the strap ends.
 
 Fill and antennas
 ~~~~~~~~~~~~~~~~~

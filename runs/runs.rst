@@ -53,6 +53,14 @@ route 10b              a08ba33   detail route  --         --         --      -- 
 final 10b (partial)    a08ba33   sign-off      pass       --         --      --        --     --              trial_10.rst
 cts 11                 f1ffda2   clock tree    +0.009     0          +0.058  --        --     --              trial_11.rst
 grt 11                 f1ffda2   global route  -0.005     -0.005     -0.057  0         --     --              trial_11.rst
+place 12               8aa8db9   placement     -1.672     -50.772    --      --        --     --              trial_12.rst
+cts 12a                a1adf5b   clock tree    +0.034     0          +0.050  --        --     --              trial_12.rst
+cts 12b                345c909   clock tree    +0.031     0          +0.050  --        --     --              trial_12.rst
+grt 12a (failed)       345c909   global route  --         --         --      0         --     --              trial_12.rst
+cts 12                 8344ffe   clock tree    +0.002     0          +0.068  --        --     --              trial_12.rst
+grt 12                 66f1b50   global route  -0.186     -0.560     +0.050  0         --     --              trial_12.rst
+route 12               66f1b50   detail route  --         --         --      --        0      --              trial_12.rst
+final 12               b806087   sign-off      -0.160     -0.160     +0.054  --        0      938,890         trial_12.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count

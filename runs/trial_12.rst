@@ -169,10 +169,70 @@ clock_trunk_channel      2.960-3.280  1.715-1.894  1.194-1.324
 SRAM clock pins          3.080-3.267  1.768-1.878  1.233-1.314
 tree slew, worst         0.486        0.334        0.270
 clock pins over 150 ps   --           0 of 7,298   --
-pclk insertion, skew     0.672, 0.011 0.386, 0.008 --
+pclk insertion (ns)      0.672        0.386        --
+pclk skew (ns)           0.011        0.008        --
 =======================  ===========  ===========  ===========
 
 Insertion and skew miss their limits at the slow corner only. Against
 the global-route estimate the channel's trunk arrived 0.3 ns earlier once
 routed on met3 and met4 at its wider rule, and the east branch 0.13 ns
 later, while the balancing chains had been set from placement estimates.
+
+Sign-off (final 12)
+-------------------
+
+``signoff run signoff/cpmd.toml -j 6`` on final 12 (commit 9aae29f, whose
+pending list holds the three rows below) took 2,231 s and read SIGNOFF FAIL. Every group passed
+except these:
+
+==============  ==============================================================
+group           misses
+==============  ==============================================================
+slack           setup in ``func`` at the slow corner: -0.160 ns on one of
+                16,100 endpoints, ``u_input/symbol_count[1]`` to
+                ``u_registers/core_rdata[17]`` (pending)
+electrical      slew over 0.5 ns on 684 pins at the slow corner, 51 typical,
+                23 fast (both modes), worst 1.599 ns on a net of the history
+                unit with 11 diodes; capacitance of one SRAM output,
+                ``u_history/u_snapshot_ram`` ``dout0[8]``, 29.65 fF against
+                27.56 fF at the slow and typical corners (pending)
+record          runs/signoff.csv still held trial 8's figures; it now holds
+                this run's
+==============  ==============================================================
+
+::
+
+    SIGNOFF FAIL cpmd (not signed off): 27 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Slack per mode and corner, from the sign-off timing reports:
+
+=====  ============  ==========  ========
+mode   corner        setup (ns)  hold (ns)
+=====  ============  ==========  ========
+func   ss_100C_1v60  -0.160      +0.215
+func   tt_025C_1v80  +3.424      +0.101
+func   ff_n40C_1v95  +4.336      +0.054
+shift  ss_100C_1v60  +12.424     +0.215
+shift  tt_025C_1v80  +15.750     +0.101
+shift  ff_n40C_1v95  +17.132     +0.053
+=====  ============  ==========  ========
+
+The ``clocks`` group passes, ``pclk`` included, and so do antenna, drc,
+lvs, routing, grid, ir (0.349% on each rail, 6.28 and 6.29 mV, at 116 mW
+with the edge feed points), gatesim, equiv, crossings and mutants. The
+shift mode's hold from the scan inputs, -0.114 ns in trial 10b, is now met
+at every corner. The first run on the layout before the supply fix failed
+the grid group as well (220 open supply pins), and its ir group, and it
+read the same timing and electrical figures.
+
+The scan shift simulation passed on the final netlist of the first final
+database (8 chains, 434 s), whose cells and signal nets equal those of
+final 12. The hand-off views of final 12 passed every read-back check
+(``make check-views``).
+
+The slew misses sit on nets that the antenna repair after detailed routing
+hung with several diodes each, behind small drivers, after the last
+``repair_design``. The setup miss is a path from the input unit to the
+APB register file, which the flow's own extraction read at +0.087 ns.
+Both need a routed repair round (resizing the drivers, or buffering the
+nets that carry diodes), which flow/eco.tcl does not yet run.
