@@ -11,22 +11,21 @@ records. An APB slave on a 25 MHz clock gives control and readout.
 
 ![routed layout](doc/images/cpmd_routed.png)
 
-The picture is the routed block of trial 8 (commit 3ca02d3; met2 to met4
-wires of the top level): SRAMs in two rows along the north edge, the logic
-in the south band, the channel between the rows. The placed picture is
-doc/images/cpmd_placed.png, the congestion map of its global route
-runs/images/grt_8a_congestion.png.
+The picture is the routed block of trial 12 (met2 to met4 wires of the top
+level): SRAMs in two rows along the north edge, the channel between them,
+and the south band laid out by units (correlators at the sides, lanes
+round the ACS in the middle, APB at the south-west corner).
 
-**The block is not signed off.** Trial 8 (RTL and floorplan of cecbb38,
-placement setting of 3ca02d3) is routed to GDS with no violation left by
-the router, and the full `signoff run signoff/cpmd.toml` has run on it
-(runs/trial_8.rst, figures in runs/signoff.csv): 25 groups pass, among them
-drc, lvs, routing, ir, grid, placement, macros, power, gatesim, equiv and
-crossings; antenna, slack, clocks and electrical fail, and each miss is a
-row of signoff/pending. The setup, slew and capacitance misses come from
-nets that global routing detoured round the ACS, where 19 gcells stayed one
-track over capacity; setup repair on the routed database stopped in each
-of three forms (runs/trial_8.rst).
+**The block is not signed off.** Trial 12 (the flow of commit b806087, RTL
+of cecbb38) is routed to GDS with no router violation and no antenna
+violation. `signoff run signoff/cpmd.toml` on it read SIGNOFF FAIL: 27
+groups pass, slack and electrical are open on the rows of signoff/pending,
+and the record group failed because runs/signoff.csv still held trial 8's
+figures (it now holds trial 12's). The open items are few:
+setup at the slow corner on one endpoint, slew on nets that the routed
+antenna repair hung with diodes, and one SRAM output's capacitance. The
+project's own clock check misses insertion and skew at the slow corner.
+The record is runs/trial_12.rst.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -34,68 +33,62 @@ reason from a report, a review or a failing test.
 ## Targets
 
 Figures name the run (see runs/runs.rst) and the commit they come from.
+"Final 12" is trial 12's final database (commit b806087); its sign-off run
+used the pending list of commit 9aae29f and took 2,231 s.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | signoff bench, cecbb38 |
-| decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | signoff bench, cecbb38; model/check_model.py, 5f8177c |
-| core_clk setup, slow corner with OCV | 12.8 ns, 0.38 ns uncertainty | routed, extracted: WNS -3.854 ns, 608 of 16,058 endpoints (558.6 ns in all), missed; typical +2.136 ns, fast +3.624 ns; shift mode met at every corner (+13.472 ns slow) | signoff on final 8, 3ca02d3 |
-| hold | 0.05 ns uncertainty | func: +0.019 ns fast, +0.033 ns typical, +0.216 ns slow; shift: -0.058 ns fast, -0.100 ns typical, -0.114 ns slow (scan_in[6] to a correlator SCD pin), missed | signoff on final 8, 3ca02d3 |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | routed: insertion 4.695 ns slow (missed), 1.835 ns fast; skew 0.751 ns slow (missed), 0.342 ns fast; port skew within signoff's bars | check_clock_tree.py on final 8, 3ca02d3 |
-| global routing | no overflow | 19 gcells one track over (total 67), missed; 25 at the 50th iteration with met1/met2 reserves 0.4/0.3 | grt 8a, 3ca02d3 |
-| detailed routing, DRC | clean | router: 0 violations after 17 iterations; signoff drc (236 KLayout rules), lvs and routing pass | route 8a, signoff on final 8, 3ca02d3 |
-| antennas | kit rule | 801 nets over, missed (repair not run) | signoff on final 8, 3ca02d3 |
-| clock slew | signoff's bar: 150 ps at the typical corner | 5,471 of 7,354 clock pins over, worst 1,406 ps on pclk (no tree), missed | signoff on final 8, 3ca02d3 |
-| port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; `signoff --early` sdc and constrained pass | early on place 6, cecbb38 |
-| starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.597 (core 2,776.10 x 1,738.08 um, channel 154.5 um) | check_floorplan on place 6, cecbb38 |
-| static IR drop | at most 3% per rail | VDD 0.029% (0.521 mV), VSS 0.026% (0.466 mV); signoff fed the grid over all its met5 straps, since the configuration names no bump or pad as a source, so the figure is optimistic | signoff ir on final 8, 3ca02d3 |
-| scan | eight chains, clock gating | eight chains of 919 to 920 flops, 7,353 scan flops; a shift through every chain of the final netlist passed in simulation (8 chains, 225 s) | check_floorplan on place 6, cecbb38; scan_shift_sim.py on final 8, 3ca02d3 |
-| macros | eight 256x32 | eight, 1,525,700 um2 | place 6, cecbb38 |
-| size | about 37,000 cells (estimate) | 105,350 cells at `BM_LANES` = 32; the gap is in runs/synth_lanes.rst | synth, cecbb38 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.6% branches; 27 of 30 and 17 of 20 | signoff coverage and mutants, cecbb38 |
+| throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | sign-off bench on final 12, b806087 |
+| decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | sign-off bench, b806087; model/check_model.py, 5f8177c |
+| core_clk setup, with OCV | 12.8 ns, 0.38 ns uncertainty | func: -0.160 ns at the slow corner on one of 16,100 endpoints (TNS -0.160 ns), missed; +3.424 ns typical, +4.336 ns fast. shift: +12.424 ns slow, +15.750 typical, +17.132 fast | sign-off on final 12, b806087 |
+| hold | 0.05 ns uncertainty | func: +0.215 ns slow, +0.101 typical, +0.054 fast; shift: +0.215 ns slow, +0.101 typical, +0.053 fast (scan inputs included) | sign-off on final 12, b806087 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | final, extracted: insertion 3.626 ns slow (missed), 2.086 typical, 1.453 fast; skew 0.666 ns slow (missed), 0.371 typical, 0.259 fast | flow/check_clock_tree.py on final 12, b806087 |
+| pclk | a tree with a buffer at the pin | `clkbuf_16` at the pin, four leaves: insertion 0.672 ns slow, skew 0.011 ns | flow/check_clock_tree.py on final 12, b806087 |
+| clock slew | 150 ps at the typical corner (sign-off), 0.5 ns on every tree pin | sign-off clocks group passes; register clock pins at most 0.120 ns typical; tree pins at most 0.486 ns slow | sign-off and flow/check_clock_tree.py on final 12, b806087 |
+| global routing | no overflow | no gcell over after the first route; one gcell listed after the incremental routes of the repair | grt 12, 66f1b50 |
+| detailed routing, DRC | clean | router: 0 violations after 19 iterations; sign-off drc, lvs and routing pass | route 12, 66f1b50; sign-off on final 12, b806087 |
+| antennas | kit rule | 0 nets (79 after routing, cleared by three rounds of diodes) | route 12, 66f1b50; sign-off on final 12, b806087 |
+| electrical | Liberty and SDC limits | slew: 684 pins over 0.5 ns at the slow corner (worst 1.599 ns), 51 typical, 23 fast, missed; capacitance: one SRAM output pin at 29.65 fF against 27.56 fF (slow and typical), missed; port buffers pass | sign-off on final 12, b806087 |
+| port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; sign-off sdc and constrained pass | sign-off on final 12, b806087 |
+| starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.597 (core 2,776.10 x 1,738.08 um) | check_floorplan in CI, 3be2db2 |
+| static IR drop | at most 3% per rail | VDD 0.349% (6.28 mV), VSS 0.349% (6.29 mV), with the supplies fed at both ends of every met5 strap; 116 mW | sign-off ir on final 12, b806087 |
+| scan | eight chains, clock gating | eight chains of 919 to 920 flops; a shift through every chain of the final netlist passed (8 chains, 434 s) | flow/scan_shift_sim.py on final 12, 66f1b50 |
+| macros | eight 256x32 | eight, sign-off macros group passes | sign-off on final 12, b806087 |
+| size | about 37,000 cells (estimate) | 105,350 cells after synthesis at `BM_LANES` = 32; the gap is in runs/synth_lanes.rst | synth, cecbb38 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | sign-off coverage and mutants pass | sign-off on final 12, b806087 |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/spec.rst) and interface (doc/interface.rst),
-the design review (doc/design_review.rst), the bit-exact reference model,
-the full RTL (frozen), the testbench (twelve runs, bit-exact against the
-model), the constraints for `func` and `shift`, scan insertion and
-stitching, the flow from RTL to GDS with its floorplan check, detailed
-routing with no router violation, the sign-off groups drc, lvs, routing,
-ir, grid, placement, macros, power, parasitics, corners, constrained, sdc,
-exceptions, gatesim, equiv, rtl, structure, crossings, size, design,
-bench, coverage, mutants and lock on the routed design (trial 8), the
-four-state simulation after reset (tb/run_reset_x.py, RTL in Icarus, no
-unknown control output) and the scan shift through every chain of the final
-netlist (flow/scan_shift_sim.py).
+Closed on trial 12's routed layout: placement of the south band by units,
+global routing without overflow, repair on global-route parasitics before
+detailed routing, the ``core_clk`` and ``pclk`` trees (built whole by
+flow/clock_trunk.tcl, clock-pin slew within 150 ps at the typical corner),
+hold in both modes at every corner (the flow SDC keeps the hold checks from
+the scan inputs), antennas, the supply feed at the strap ends with its IR
+check, the hand-off views with their read-back checks, and the sign-off
+groups listed as passing in runs/trial_12.rst.
 
-Open, each with its row in signoff/pending where signoff judges it:
+Open, each with its row in signoff/pending where sign-off judges it:
 
-- Setup at the slow corner (-3.854 ns, 608 endpoints) and slew and
-  capacitance (9,043 and 66 pins at the slow corner). Global routing
-  detours nets round the ACS, where 19 gcells stay one track over
-  capacity with met1/met2 reserves of 0.4/0.3; the worst paths and the
-  worst slews are on such nets. Setup repair on the routed database
-  (flow/eco.tcl) stopped three ways: RSZ-0074 and GRT-0703 inside the
-  incremental window, even without buffering, and a crash (signal 11) with
-  sizing alone outside it. A round with repair_design and hold repair only
-  is the current form of flow/eco.tcl.
-- Hold in the shift mode (-0.114 ns slow, from scan_in[6]).
-- The clocks: insertion 4.695 ns at the slow corner (limit 3.5), skew 0.751
-  ns at the slow corner after routing (0.396 after the tree; limit 0.6),
-  signoff's clock slew bar of 150 ps (5,471 pins over), and pclk, which
-  drives its 56 registers from the port with no tree or buffer.
-- Antennas: 801 nets over the ratio. Repair at global route waits for a
-  route with no overflow; repair on the routed database is off.
-- Global routing without overflow (19 gcells). Spreading the ACS by a lower
-  placement density (0.35) made the lane-select broadcast a chain of 14
-  buffers (-1.907 ns after the tree) and overflowed more; a partial
-  placement blockage stopped the placer (runs/trial_8.rst).
-- IR drop is judged with the grid fed over all its met5 straps: the
-  configuration names no bump or pad as a source, so 0.03% is optimistic.
-- `make signoff` from a clean checkout has not been run in full. The
-  placement now takes about 25 minutes, so CI takes longer than the
-  recorded 31 minutes; it has not been timed since.
+- Setup at the slow corner: -0.160 ns on one endpoint, from `u_input/symbol_count[1]` to `u_registers/core_rdata[17]`. The flow's own extraction read
+  +0.087 ns on the same layout. The routed ECO (flow/eco.tcl) extracts and
+  reports but runs no repair round; its earlier forms stopped with the
+  messages in runs/trial_8.rst.
+- Slew: 684 pins over 0.5 ns at the slow corner, worst 1.599 ns on a net of the history unit that carries 11 diodes. The diodes of the antenna repair after detailed
+  routing come after the last `repair_design`, and on a few nets of the
+  history unit many diodes share one weak driver.
+- Capacitance: one SRAM output (`u_history/u_snapshot_ram` `dout0[8]`,
+  29.65 fF against 27.56 fF at the slow corner).
+- `core_clk` insertion (3.626 ns against 3.5 ns) and skew (0.666 ns against
+  0.6 ns) at the slow corner on the final layout. This is the fourth tree
+  built to the budget (trial 8's three trees: 5.554, 4.659 and 5.029 ns;
+  tree 10c: 3.978 ns and 0.943 ns at global route). The trunk spans 3.5 mm
+  from the pin at the south-west corner to the far end of the south band,
+  and the tap, gate and leaf stages take about 1.4 ns below it. The
+  balancing is set from placement estimates, and routing moved the
+  channel's branch 0.3 ns earlier.
+- `make signoff` from a clean checkout has not been timed: the flow takes
+  about 4 hours on this machine, and trial 12 was run stage by stage.
 - The cell count is 2.8 times the planned estimate. Six mutants survive the
   default draw, each with its reason in runs/mutants.rst.
 
@@ -107,9 +100,9 @@ ones, runs `signoff` on the lock, the design, the bench, coverage and
 mutants, runs the bench at 64 lanes and the four-state simulation after
 reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
-placed database. A run from a fresh clone with an empty HOME took 31 minutes
-on four to six cores (commit 9c0050e); CI has not been timed since the
-placement settings changed.
+placed database. A run from a fresh clone with an empty HOME took 2,033 s
+(34 minutes) at commit 3be2db2, on a machine that was running a placement
+beside it.
 
 | command | what it does |
 |---|---|
@@ -122,7 +115,8 @@ placement settings changed.
 | `make early` | `signoff --early` on the placed database |
 | `make check-clock-tree` | clock tree, then insertion, skew and clock slew at both corners and modes |
 | `make grt` | global routing with the congestion picture |
-| `make gds` | detailed routing, fill cells, the routed ECO (flow/eco.tcl), the final database, GDS and the routed picture |
+| `make gds` | detailed routing with antenna repair, fill cells, the routed ECO's extraction and report (flow/eco.tcl), the final database, GDS and the routed picture |
+| `make views` | the hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode); `make check-views` reads each back |
 | `make check-clock-tree-final` | insertion, skew and clock slew on the final database with its extracted SPEF |
 | `make reset-x` | four-state simulation after reset (Icarus) |
 | `make scan-shift` | shift through every scan chain of the final netlist (Icarus) |
