@@ -142,8 +142,9 @@ id     severity  failing case                                     fix           
 =====  ========  ===============================================  ===============================================  ==============================================
 FR1    high      The drop is judged against the whole 3% from     The integration notes give the block's drop      The sign-off IR check with the feed points of
                  the strap ends, but the block's drop and the     with the feed at both ends of every met5         signoff/cpmd_power.toml (trial 8: 0.330% VDD,
-                 parent's grid add, and the strap geometry that   strap, the strap width, pitch and offset, and    0.326% VSS, 5.9 mV at 115 mW).
-                 the parent must meet is not stated.              the share that is left to the parent.
+                 parent's grid add, and the strap geometry that   strap, the strap width, pitch and offset, and    0.326% VSS, 5.9 mV at 115 mW; trial 12 with
+                 the parent must meet is not stated.              the share that is left to the parent.            the trimmed grid: 0.349% on each rail, 6.3 mV
+                                                                                                                   at 116 mW).
 FR2    high      Sharing the spare width stretches the columns,   The spare width stretches the columns by 14%,    Setup at the slow corner on the lane-to-ACS
                  so the lane-to-ACS loop crosses 0.8 to 1.4 mm    not 68%, since the cells are larger than the     and ACS-to-lane paths after the tree, at
                  in every cycle.                                  plan's estimate. Both loop directions are        global route and at sign-off.
