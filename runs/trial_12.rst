@@ -236,3 +236,11 @@ hung with several diodes each, behind small drivers, after the last
 APB register file, which the flow's own extraction read at +0.087 ns.
 Both need a routed repair round (resizing the drivers, or buffering the
 nets that carry diodes), which flow/eco.tcl does not yet run.
+
+With runs/signoff.csv holding these figures, the same run on the same
+layout (commit 3c12b7a, 2,346 s) read:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN cpmd (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults

@@ -18,10 +18,10 @@ round the ACS in the middle, APB at the south-west corner).
 
 **The block is not signed off.** Trial 12 (the flow of commit b806087, RTL
 of cecbb38) is routed to GDS with no router violation and no antenna
-violation. `signoff run signoff/cpmd.toml` on it read SIGNOFF FAIL: 27
-groups pass, slack and electrical are open on the rows of signoff/pending,
-and the record group failed because runs/signoff.csv still held trial 8's
-figures (it now holds trial 12's). The open items are few:
+violation. `signoff run signoff/cpmd.toml` on it (commit 3c12b7a,
+2,346 s) reads SIGNOFF OPEN: 28 groups pass, and slack and
+electrical are open on the rows of signoff/pending. The open items are
+few:
 setup at the slow corner on one endpoint, slew on nets that the routed
 antenna repair hung with diodes, and one SRAM output's capacitance. The
 project's own clock check misses insertion and skew at the slow corner.
@@ -34,7 +34,9 @@ reason from a report, a review or a failing test.
 
 Figures name the run (see runs/runs.rst) and the commit they come from.
 "Final 12" is trial 12's final database (commit b806087); its sign-off run
-used the pending list of commit 9aae29f and took 2,231 s.
+used the pending list of commit 9aae29f and took 2,231 s (SIGNOFF FAIL on
+the record group alone, whose file then held trial 8's figures); the run on
+commit 3c12b7a read SIGNOFF OPEN with the same figures.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
