@@ -104,8 +104,18 @@ reset-x:
 	python3 tb/run_reset_x.py --out $(BUILD_DIR)/reset_x
 
 # Everything from a clean checkout, then the sign-off command
-signoff: check-cases check-floorplan check-clock-tree-final check-power-sources scan-shift reset-x check-views
-	signoff run signoff/cpmd.toml -j 8
+# The project's own checks run with -k, so that one that fails (trial 13:
+# the clock check on insertion and skew) does not keep the sign-off run
+# from its verdict; the target still fails if any of them failed.
+SIGNOFF_OWN_CHECKS = check-cases check-floorplan check-clock-tree-final check-power-sources scan-shift \
+	reset-x check-views
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=$$?; \
+	signoff run signoff/cpmd.toml -j 8 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed (exit $$status)"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/flow $(BUILD_DIR)/macros

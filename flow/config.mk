@@ -177,8 +177,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 
 # Routed ECO
-# flow/eco.tcl repairs what setup and hold misses the routed database still
-# has, with extracted parasitics, before the final report writes it.
+# flow/eco.tcl repairs the setup, hold, slew, capacitance and antenna
+# misses that the routed database still has, with extracted parasitics,
+# before the final report writes it.
 # The final stage clears the flow's own repair, fill and routing variables,
 # so the script takes them under names of its own.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
@@ -186,13 +187,49 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
 # flow/eco.tcl writes the slacks and the worst paths; the stock metrics
 # report would time the design once more at each stage.
 export SKIP_REPORT_METRICS = 1
-# With the router's violations left, an ECO round's detailed route would
-# work on all of them again; this run keeps the ECO to its extraction and
-# report (no round), so that the sign-off run can start.
+# No round: trial 12's routed database has one setup endpoint at -0.160 ns,
+# 684 pins over the slew limit and one over the capacitance limit at the
+# slow corner, and each of the four forms of the round below made setup
+# worse, since every net that it routes again, and the router's moves of
+# their neighbours, find detours round the SRAM row (runs/eco_12.rst).
+# The stage extracts and reports as sign-off does. The settings below are
+# those of the last form (eco 12d), for CPMD_ECO_ROUNDS = 1.
 export CPMD_ECO_ROUNDS = 0
-export CPMD_ECO_ANTENNAS = 0
-export CPMD_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Rounds of diodes and routes after the round's detailed route, as in the
+# detailed route stage
+export CPMD_ECO_ANTENNAS = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
+# Hold is repaired only where it is negative: each new cell's nets are
+# routed again (see CPMD_ECO_REPAIR_DESIGN)
+export CPMD_ECO_HOLD_MARGIN = 0
 export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
+# No margin: with the margins of the repair at global route (20%), the
+# round changed 1,228 cells and routed 3,426 nets again, and the incremental
+# global route sent 112 of them on detours of up to 4 mm (a 163 um net in
+# an ACS unit took 3,005 um), which left -2.831 ns of setup and 1,428 pins
+# over the slew limit (runs/eco_12.rst). Without margin, 77 cells change
+# and 184 nets are routed again.
+export CPMD_ECO_SLEW_MARGIN = 0
+export CPMD_ECO_CAP_MARGIN = 0
+# Without margins the round still left -0.566 ns of setup, -0.066 ns of
+# hold and 266 pins over the slew limit, as its 184 nets found detours too
+# (eco 12c). So repair_design is left out (CPMD_ECO_REPAIR_DESIGN = 0): a
+# driver over its capacitance limit gets a buffer at its pin, setup is
+# repaired by sizing with a margin, and the slew misses stay.
+export CPMD_ECO_REPAIR_DESIGN = 0
+export CPMD_ECO_CAP_BUFFER = sky130_fd_sc_hd__buf_4
+export CPMD_ECO_SETUP_MARGIN = 0.1
+# The global router's layer adjustments of the global route stage
+export CPMD_ECO_ADJUSTMENT = $(CPMD_GRT_ADJUSTMENT)
+export CPMD_ECO_SETUP_PASSES = 20
+export CPMD_ECO_SETUP_TNS = 100
+export CPMD_ECO_THREADS = $(CPMD_ROUTE_THREADS)
+export CPMD_ECO_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+# Extraction per corner with the kit's rules: maximum at the slow corner,
+# minimum at the fast one, and the resistance per cut of the kit's nominal
+# technology LEF
+export CPMD_ECO_RCX_slow = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export CPMD_ECO_RCX_fast = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export CPMD_ECO_CUT_OHMS = mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38
 export CPMD_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
 
 # Stage inputs
@@ -224,7 +261,9 @@ route_inputs = $(POST_GLOBAL_ROUTE_TCL) $(PRE_DETAIL_ROUTE_TCL)
 route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT NUM_CORES \
 	CPMD_ROUTE_THREADS
 final_inputs = $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/unique_names.tcl
-final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS NUM_CORES
+final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS \
+	CPMD_ECO_SLEW_MARGIN CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_THREADS \
+	CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast CPMD_ECO_CUT_OHMS CPMD_ECO_ADJUSTMENT NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)

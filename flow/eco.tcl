@@ -1,49 +1,76 @@
-# Routed timing ECO
+# Routed ECO
 #
 # Sourced before the final report (PRE_FINAL_REPORT_TCL), on the routed and
-# filled database. It extracts the parasitics and, where setup or hold slack
-# is negative at either corner or a net breaks an antenna rule, repairs them
-# with the fewest changes: the
-# filler cells come out, repair_timing resizes and buffers, only new and
-# resized cells are legalized while every other cell stays locked, the nets
-# whose pins changed or moved lose their wires and are routed again
-# incrementally, diodes go on the nets that still break an antenna rule
-# (and are routed), and the filler cells go back. Each round writes its slacks
-# to the reports folder. The final stage clears the flow's repair, fill and
-# routing variables, so config.mk passes them under CPMD_ECO_* names.
+# filled database. It extracts the parasitics of each corner with the kit's
+# rules and, where setup or hold slack is negative, a pin is over its slew
+# or capacitance limit or a net breaks an antenna rule, repairs them with
+# the fewest changes: the filler cells come out, repair_design and
+# repair_timing buffer and resize, only new and resized cells are legalized
+# while every other cell stays locked, the nets whose pins changed or moved
+# lose their wires and are routed again incrementally, diodes go on the
+# nets that still break an antenna rule, and the filler cells go back.
+# Each round writes its figures to 6_eco.rpt in the reports folder.
 
+# Settings under names of their own
+# The final stage clears the flow's repair, fill and routing variables, so
+# config.mk passes them as CPMD_ECO_*.
 set block [ord::get_db_block]
-foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS CPMD_ECO_ANTENNAS} {
+foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS
+              CPMD_ECO_ANTENNAS CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_SLEW_MARGIN
+              CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_THREADS CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast
+              CPMD_ECO_CUT_OHMS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
 }
+foreach corner {slow fast} {
+  if {![file readable $::env(CPMD_ECO_RCX_$corner)]} {
+    utl::error FLW 938 "Routed ECO: extraction rules $::env(CPMD_ECO_RCX_$corner) cannot be read."
+  }
+}
+set ::cpmd_eco_dir [file dirname [file normalize [info script]]]
 set rounds $::env(CPMD_ECO_ROUNDS)
 set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 
-# Extract in a session of its own
+proc cpmd_eco_note {report line} {
+  puts "ECO $line"
+  puts $report "ECO $line"
+  flush $report
+}
+
+# Extract each corner in a session of its own
 # extract_parasitics drops the detailed router's patches from the database
 # that it runs on, and this session's database becomes 6_final.odb. So the
-# database is written to a scratch file, a second openroad session extracts
-# it, and this one reads the SPEF.
+# database is written to a scratch file, one openroad session a corner
+# extracts it, and this one reads the SPEF of each corner. The slow corner
+# takes the kit's maximum rules and the fast one its minimum rules, with the
+# kit's resistance per via cut (CPMD_ECO_CUT_OHMS), so that the repair sees
+# the parasitics that the sign-off timing reads; the platform's typical
+# rules read trial 12's worst setup path 0.25 ns better than those.
 proc cpmd_eco_extract {label} {
   set base $::env(RESULTS_DIR)/6_eco_[string map {" " _} $label]
   write_db $base.odb
-  set script [open $base.tcl w]
-  puts $script "read_db $base.odb"
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $script "write_spef $base.spef"
-  close $script
-  if {[catch {exec openroad -exit -no_splash -threads $::env(NUM_CORES) $base.tcl \
-        > $base.log 2>@1} message]} {
-    utl::error FLW 931 "Routed ECO: extraction of $base.odb failed: $message (see $base.log)"
+  foreach corner {slow fast} {
+    set script [open $base.$corner.tcl w]
+    puts $script "read_db $base.odb"
+    puts $script "foreach \{layer ohms\} \{$::env(CPMD_ECO_CUT_OHMS)\} \{"
+    puts $script "  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms"
+    puts $script "\}"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $::env(CPMD_ECO_RCX_$corner)"
+    puts $script "write_spef $base.$corner.spef"
+    close $script
+    file delete $base.$corner.spef
+    if {[catch {exec openroad -exit -no_splash -threads 1 $base.$corner.tcl \
+          > $base.$corner.log 2>@1} message]} {
+      utl::error FLW 931 "Routed ECO: extraction of $base.odb failed: $message (see $base.$corner.log)"
+    }
+    if {![file exists $base.$corner.spef] || [file size $base.$corner.spef] == 0} {
+      utl::error FLW 932 "Routed ECO: extraction wrote no SPEF (see $base.$corner.log)"
+    }
+    read_spef -corner $corner $base.$corner.spef
+    set ::cpmd_eco_spef($corner) $base.$corner.spef
   }
-  if {![file exists $base.spef] || [file size $base.spef] == 0} {
-    utl::error FLW 932 "Routed ECO: extraction wrote no SPEF (see $base.log)"
-  }
-  read_spef $base.spef
-  set ::cpmd_eco_spef $base.spef
   file delete $base.odb
 }
 
@@ -53,15 +80,20 @@ proc cpmd_eco_slacks {report label} {
     foreach side {max min} {
       set wns [sta::worst_slack -$side -corner $corner]
       set tns [sta::total_negative_slack -$side -corner $corner]
-      set line [format "ECO %s: %s corner %s WNS %.3f ns, TNS %.3f ns" $label $corner \
+      cpmd_eco_note $report [format "%s: %s corner %s WNS %.3f ns, TNS %.3f ns" $label $corner \
         [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
-      puts $line
-      puts $report $line
       lappend slacks $wns
     }
   }
-  flush $report
   return $slacks
+}
+
+# Pins over their slew and capacitance limits, over both corners
+proc cpmd_eco_limits {report label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  cpmd_eco_note $report "$label: $slew pins over the slew limit, $cap over the capacitance limit"
+  return [expr {$slew + $cap}]
 }
 
 proc cpmd_eco_state {block} {
@@ -74,109 +106,207 @@ proc cpmd_eco_state {block} {
 
 proc cpmd_eco_antennas {report label} {
   set nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_[string map {" " _} $label].log]
-  puts $report "ECO $label: $nets nets break an antenna rule"
-  flush $report
+  cpmd_eco_note $report "$label: $nets nets break an antenna rule"
   return $nets
 }
 
-# Nets named like instances would break the written netlist
-source [file join [file dirname [file normalize [info script]]] unique_names.tcl]
-cpmd_unique_net_names $block
-
-# Connect the supply pins of the do-not-touch cells
+# Connect every cell's supply pins, the do-not-touch cells' too
 # global_connect passes by cells marked do-not-touch (ODB-0383), which left
 # the 55 clock trunk cells of trial 12 with no supply nets.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
+proc cpmd_eco_connect {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
   }
 }
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+
+# Nets named like instances would break the written netlist
+source [file join $::cpmd_eco_dir unique_names.tcl]
+cpmd_unique_net_names $block
+cpmd_eco_connect $block
 
 set_propagated_clock [all_clocks]
 cpmd_eco_extract "routed"
 set slacks [cpmd_eco_slacks $report "routed"]
+set limits [cpmd_eco_limits $report "routed"]
 # The worst setup path at the slow corner and hold path at the fast one
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
   -digits 3 > $::env(REPORTS_DIR)/6_eco_setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
   -digits 3 > $::env(REPORTS_DIR)/6_eco_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 \
+  > $::env(REPORTS_DIR)/6_eco_limits_routed.rpt
 set antennas [cpmd_eco_antennas $report "routed"]
+set_thread_count $::env(CPMD_ECO_THREADS)
 
 for {set round 1} {$round <= $rounds} {incr round} {
-  set timing [expr {[tcl::mathfunc::min {*}$slacks] < 0.0}]
-  if {!$timing && ($antennas == 0 || !$::env(CPMD_ECO_ANTENNAS))} {
-    puts $report "ECO round $round: no negative slack and no antenna violation, nothing changed"
+  set timing [expr {[tcl::mathfunc::min {*}$slacks] < 0.0 || $limits > 0}]
+  if {!$timing && $antennas == 0} {
+    cpmd_eco_note $report "round $round: no negative slack, no pin over a limit and no antenna violation, nothing changed"
     break
   }
+  set start [clock seconds]
 
   # Take out the fillers and open the routes for incremental repair
+  # The final stage sets no routing layers, and both routers would
+  # otherwise take met5, which holds the power straps.
+  set_routing_layers -clock $::env(CPMD_ECO_LAYERS)
+  set_routing_layers -signal $::env(CPMD_ECO_LAYERS)
+  # The global router's layer adjustments, as at global route
+  # (CPMD_ECO_ADJUSTMENT: layer and share pairs), where given
+  if {[info exists ::env(CPMD_ECO_ADJUSTMENT)] && $::env(CPMD_ECO_ADJUSTMENT) ne ""} {
+    foreach {layer share} $::env(CPMD_ECO_ADJUSTMENT) {
+      set_global_routing_layer_adjustment $layer $share
+    }
+  }
   remove_fillers
   global_route -start_incremental
   set before [cpmd_eco_state $block]
 
   # Parasitics for the repair
-  # After -start_incremental the resizer builds each net's tree from its
-  # global route, which no longer matches the detailed route, and stopped
-  # with RSZ-0074 (a route to 1 of 11 pins). Nets that the repair makes or
-  # changes get placement estimates; every other net keeps its extracted
-  # values.
+  # Nets that the repair makes or changes get estimates; every other net
+  # keeps its extracted values.
   estimate_parasitics -placement
-  read_spef $::cpmd_eco_spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::cpmd_eco_spef($corner)
+  }
 
-  # Repair with the extracted parasitics, with the kit's unusable cells barred
   if {$timing} {
     if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
       set_dont_use $::env(DONT_USE_CELLS)
     }
-    # Slew and capacitance first: the routed design had 9,043 pins over the
-    # slew limit at the slow corner, on nets that global routing detoured
-    repair_design -verbose
-    # Setup without new buffers: with the detailed routes in place,
-    # rebuffering builds its trees from global routes that no longer reach
-    # every pin, and stopped the stage (RSZ-0074, GRT-0703). A repair that
-    # still stops is reported, and the round goes on with what it changed.
-    if {[catch {repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning \
-          -repair_tns 100 -verbose} message]} {
-      puts $report "ECO round $round: setup repair stopped: $message"
+
+    # Slew and capacitance
+    # Trial 12's sign-off found 684 pins over the slew limit at the slow
+    # corner, on nets whose routes ran round an SRAM (about 0.4 pF of wire
+    # behind one buffer), and an SRAM output over its capacitance limit.
+    # repair_design (CPMD_ECO_REPAIR_DESIGN = 1) buffers from estimated
+    # trees, which do not see those detours, and the nets that it changes
+    # are routed round the SRAM row again (runs/eco_12.rst). With
+    # CPMD_ECO_REPAIR_DESIGN = 0 only the drivers over their capacitance
+    # limit get a buffer, at the driver's pin, that takes all their loads.
+    if {$::env(CPMD_ECO_REPAIR_DESIGN)} {
+      repair_design -slew_margin $::env(CPMD_ECO_SLEW_MARGIN) -cap_margin $::env(CPMD_ECO_CAP_MARGIN) \
+        -verbose
+    } else {
+      sta::redirect_string_begin
+      report_check_types -max_capacitance -violators -digits 4
+      set text [sta::redirect_string_end]
+      set drivers {}
+      foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line] && [lindex $line 0] ni $drivers} {
+          lappend drivers [lindex $line 0]
+        }
+      }
+      set buffered 0
+      foreach name $drivers {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set loads {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          lappend loads $load
+        }
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $::env(CPMD_ECO_CAP_BUFFER) -load_pins $loads -location [list $x $y] \
+          -buffer_name eco_cap_buffer -net_name eco_cap_net
+        incr buffered
+      }
+      cpmd_eco_note $report "round $round: [llength $drivers] drivers over their capacitance limit, $buffered buffers"
+    }
+    cpmd_eco_limits $report "round $round, after the slew and capacitance repair, estimated"
+
+    # Setup by sizing alone, bounded, and only where CPMD_ECO_SETUP_PASSES
+    # is above 0
+    # Removing a buffer merges two nets and inserting one splits a net, and
+    # the resizer then built trees from global routes that no longer reached
+    # every pin (RSZ-0074, GRT-0703). A larger cell in place keeps each
+    # net's pins.
+    if {$::env(CPMD_ECO_SETUP_PASSES) > 0 && [catch {repair_timing -setup -sequence sizeup \
+          -setup_margin $::env(CPMD_ECO_SETUP_MARGIN) -repair_tns $::env(CPMD_ECO_SETUP_TNS) \
+          -max_passes $::env(CPMD_ECO_SETUP_PASSES) -verbose} message]} {
+      cpmd_eco_note $report "round $round: setup repair stopped: $message"
       utl::warn FLW 933 "Routed ECO: setup repair stopped: $message"
     }
+
+    # Hold in the func mode
     if {[catch {repair_timing -hold -hold_margin $::env(CPMD_ECO_HOLD_MARGIN) -verbose} message]} {
-      puts $report "ECO round $round: hold repair stopped: $message"
+      cpmd_eco_note $report "round $round: hold repair stopped: $message"
       utl::warn FLW 934 "Routed ECO: hold repair stopped: $message"
     }
+    cpmd_eco_slacks $report "round $round, estimated"
   }
 
   # Legalize the new and resized cells only
   set locked {}
+  set edited {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} {
-      continue
-    }
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $before $name]
+        || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend edited $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
+
+  # Free the neighbours where a cell finds no site
+  # With every other cell locked the legalizer can fail on a cell whose
+  # nearest gaps are too narrow (DPL-0036). The cells within 10 um of an
+  # edited one are then free to move a little, and their nets are routed
+  # again with the others.
+  if {[catch {detailed_placement} message]} {
+    cpmd_eco_note $report "round $round: legalization with locked neighbours failed: $message"
+    set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+    set grid [dict create]
+    foreach inst $locked {
+      set box [$inst getBBox]
+      dict lappend grid [expr {[$box xMin] / $reach}],[expr {[$box yMin] / $reach}] $inst
+    }
+    set freed 0
+    foreach inst $edited {
+      set box [$inst getBBox]
+      for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
+        for {set y [expr {[$box yMin] / $reach - 1}]} {$y <= [$box yMax] / $reach + 1} {incr y} {
+          if {![dict exists $grid $x,$y]} {
+            continue
+          }
+          foreach other [dict get $grid $x,$y] {
+            if {[$other getPlacementStatus] eq "LOCKED"} {
+              $other setPlacementStatus PLACED
+              incr freed
+            }
+          }
+        }
+      }
+    }
+    cpmd_eco_note $report "round $round: $freed neighbouring cells free to move"
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # Fillers may stand beside a tie cell, and check_placement would count
+  # the padding against them
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 
   # Drop the wires of every net whose pins changed or moved
+  # Only these nets are routed again, and the router keeps every other
+  # wire. Rerouting the nets of all cells within two sites as well (18,451
+  # nets) cost as much as a full detailed route.
   set nets [dict create]
   set changed 0
-  set changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -184,7 +314,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
       continue
     }
     incr changed
-    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -192,115 +321,154 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
     }
   }
-  # Cells beside a new, resized or moved one can lose the access to their
-  # pins that their old wires used: the first routed ECO stopped with
-  # DRT-1231 on a reset pin whose net it had not touched. The nets of every
-  # cell within two sites of a changed one are routed again too.
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round(0.92 * $dbu)}]
-  set bucket [expr {20 * $dbu}]
-  set grid [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-      for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-        dict lappend grid $bx,$by $inst
-      }
-    }
-  }
-  set neighbours 0
-  foreach inst $changed_insts {
-    set box [$inst getBBox]
-    set lx [expr {[$box xMin] - $margin}]
-    set ly [expr {[$box yMin] - $margin}]
-    set ux [expr {[$box xMax] + $margin}]
-    set uy [expr {[$box yMax] + $margin}]
-    for {set bx [expr {$lx / $bucket}]} {$bx <= $ux / $bucket} {incr bx} {
-      for {set by [expr {$ly / $bucket}]} {$by <= $uy / $bucket} {incr by} {
-        if {![dict exists $grid $bx,$by]} {
-          continue
-        }
-        foreach other [dict get $grid $bx,$by] {
-          set obox [$other getBBox]
-          if {[$obox xMax] < $lx || [$obox xMin] > $ux || [$obox yMax] < $ly || [$obox yMin] > $uy
-              || [[$other getMaster] isBlock]} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
-                && ![dict exists $nets [$net getName]]} {
-              dict set nets [$net getName] $net
-              incr neighbours
-            }
-          }
-        }
-      }
-    }
-  }
-  puts $report "ECO round $round: $neighbours more nets of the cells beside them"
-  flush $report
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts $report "ECO round $round: $changed cells new, resized or moved, [dict size $nets] nets routed again"
-  flush $report
+  cpmd_eco_note $report "round $round: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 
-  # Route the changed nets and put the fillers back
+  # Route the changed nets
   global_route -end_incremental -allow_congestion
+  # Full global route for the guides, where CPMD_ECO_GLOBAL_ROUTE is full
+  if {[info exists ::env(CPMD_ECO_GLOBAL_ROUTE)] && $::env(CPMD_ECO_GLOBAL_ROUTE) eq "full"} {
+    global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  }
+
+  # Probe: the guides of the rerouted nets against their pins' bounding
+  # boxes, then stop (CPMD_ECO_PROBE = 1, for trials on a scratch copy)
+  if {[info exists ::env(CPMD_ECO_PROBE)] && $::env(CPMD_ECO_PROBE)} {
+    set dbu [$block getDbUnitsPerMicron]
+    set total 0.0
+    set bound 0.0
+    set long 0
+    foreach net [dict values $nets] {
+      set length 0
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy])}]
+      }
+      set box [$net getTermBBox]
+      set hpwl [expr {[$box dx] + [$box dy]}]
+      set total [expr {$total + double($length) / $dbu}]
+      set bound [expr {$bound + double($hpwl) / $dbu}]
+      if {$length > 3 * $hpwl + 200 * $dbu} {
+        incr long
+      }
+    }
+    cpmd_eco_note $report [format "probe: %d nets, guides %.0f um, pin boxes %.0f um, %d nets over 3x plus 200 um" \
+      [dict size $nets] $total $bound $long]
+    exit 0
+  }
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -droute_end_iter $::env(CPMD_ECO_ROUTE_ITERATIONS) -or_seed 1 -verbose 1]
-  # A pin that still has no access point (DRT-1231) loses its net's wires
-  # and the route starts again, three times at most; the pin is read from
-  # the stage's log, where the router names it.
+    -droute_end_iter $::env(CPMD_ECO_ROUTE_ITERATIONS) -drc_report_iter_step 5 -or_seed 1 -verbose 1]
+  set route_start [clock seconds]
+
+  # A pin left without an access point (DRT-1231) loses its net's wires and
+  # the route starts again, three times at most. The router names the pins
+  # in the stage's log.
   set tries 0
+  set seen 0
   while {[catch {detailed_route {*}$route_args} message]} {
     incr tries
-    set pin ""
+    set pins {}
     set log $::env(LOG_DIR)/6_report.tmp.log
     if {[file exists $log]} {
       set stream [open $log]
       set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
       close $stream
-      set pin [lindex $pins end]
     }
-    if {$tries > 3 || ![string match *DRT-1231* $message] || $pin eq ""} {
+    set pins [lrange $pins $seen end]
+    set seen [expr {$seen + [llength $pins]}]
+    if {$tries > 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
       error $message
     }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "$message (no instance for pin $pin)"
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$message (no instance for pin $pin)"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      cpmd_eco_note $report "round $round: $pin had no access point; [$net getName] routed again"
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  }
+  # Route the nets left in violation again, with the nets that they meet
+  # The router keeps the wires that the round did not drop. On trial 8
+  # twelve shorts stayed from its second iteration to the 24th, eleven of
+  # them between the rerouted net of a scan input's delay cell and the kept
+  # wires of five neighbours on met4; with the eight nets of the report
+  # dropped, a second route cleared them in one iteration. This is done
+  # twice at most.
+  set drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+  for {set pass 0} {1} {incr pass} {
+    set names [dict create]
+    set markers 0
+    if {[file exists $drc]} {
+      set stream [open $drc]
+      set text [read $stream]
+      close $stream
+      set markers [regexp -all -line {^\s*violation type} $text]
+      foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+        foreach source [split [string trim $sources] " "] {
+          if {[string match net:* $source]} {
+            dict set names [string range $source 4 end] 1
+          }
+        }
+      }
     }
-    puts $report "ECO round $round: $pin had no access point; [$net getName] routed again"
-    flush $report
+    cpmd_eco_note $report "round $round: detailed route took [expr {[clock seconds] - $route_start}] s,\
+      $markers violations left"
+    if {$markers == 0 || $pass == 2} {
+      break
+    }
+    set dropped 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    cpmd_eco_note $report "round $round: $dropped nets in violation routed again"
+    set route_start [clock seconds]
+    detailed_route {*}$route_args
+  }
+  # A checkpoint of the routed round, before the antenna repair
+  write_db $::env(RESULTS_DIR)/6_eco_round${round}_routed.odb
+
+  # Diodes on the nets that the rerouted wires left over an antenna ratio
+  # As in the detailed route stage: each round inserts diodes and routes
+  # the changed nets again, up to CPMD_ECO_ANTENNAS rounds.
+  # The incremental global route of this session ends with congestion
+  # (GRT-0115, allowed above), and the repair's own reroute then marked the
+  # guides congested, which the detailed router refused (DRT-0352) in the
+  # first form of this round; the repair is told to allow it too.
+  for {set pass 1} {$pass <= $::env(CPMD_ECO_ANTENNAS)} {incr pass} {
+    check_antennas
+    set left [ant::antenna_violation_count]
+    cpmd_eco_note $report "round $round: antenna pass $pass, $left nets over the ratio"
+    if {$left == 0 || ![repair_antennas -allow_congestion]} {
+      break
+    }
+    set route_start [clock seconds]
+    detailed_route {*}$route_args
+    cpmd_eco_note $report "round $round: antenna pass $pass routed in [expr {[clock seconds] - $route_start}] s"
   }
 
-  # Diodes on the nets that still break an antenna rule
-  # On the global-routed database the repair stopped with GRT-0183 (heap
-  # underflow in 3D maze routing, on an SRAM read-data net) after inserting
-  # 2,357 diodes, so it runs only where CPMD_ECO_ANTENNAS is 1.
-  if {$::env(CPMD_ECO_ANTENNAS)} {
-    puts $report "ECO round $round: antenna repair started at [clock format [clock seconds]]"
-    flush $report
-    if {[repair_antennas]} {
-      detailed_route {*}$route_args
-    }
-    puts $report "ECO round $round: antenna repair ended at [clock format [clock seconds]]"
-  }
+  # Put the fillers back
   filler_placement $::env(CPMD_ECO_FILL_CELLS)
-  global_connect
+  cpmd_eco_connect $block
   check_placement -verbose
 
   cpmd_eco_extract "round $round"
   set slacks [cpmd_eco_slacks $report "round $round"]
+  cpmd_eco_limits $report "round $round"
   set antennas [cpmd_eco_antennas $report "round $round"]
+  cpmd_eco_note $report "round $round: took [expr {[clock seconds] - $start}] s"
 }
 close $report

@@ -61,6 +61,14 @@ cts 12                 8344ffe   clock tree    +0.002     0          +0.068  -- 
 grt 12                 66f1b50   global route  -0.186     -0.560     +0.050  0         --     --              trial_12.rst
 route 12               66f1b50   detail route  --         --         --      --        0      --              trial_12.rst
 final 12               b806087   sign-off      -0.160     -0.160     +0.054  --        0      938,890         trial_12.rst
+eco 12a (stopped)      see rec.  routed ECO    --         --         --      --        --     --              eco_12.rst
+eco 12b                see rec.  routed ECO    -2.831     -232.292   -0.048  --        0      --              eco_12.rst
+eco 12c                see rec.  routed ECO    -0.566     -18.163    -0.066  --        0      --              eco_12.rst
+eco 12d                see rec.  routed ECO    -0.265     -2.354     +0.005  --        0      --              eco_12.rst
+place 13               a893ff8   placement     -1.672     -50.772    --      --        --     --              trial_13.rst
+cts 13                 a893ff8   clock tree    +0.002     0          +0.068  --        --     --              trial_13.rst
+grt 13                 a893ff8   global route  -1.147     -1.730     +0.041  0         --     --              trial_13.rst
+route 13               a893ff8   detail route  --         --         --      --        0      --              trial_13.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -77,3 +85,8 @@ placed figures include taps and repair buffers. Final 10b's sign-off run
 ended with its machine: its setup figure is the ``func`` slow-corner group,
 which passed. Trial 10b's router figure is from commit a08ba33's settings
 run from a work tree of 953e6f8 with ``SKIP_INCREMENTAL_REPAIR = 0``.
+The eco rows are routed repair rounds on final 12's database, with the
+figures of the round's own extraction (the kit's maximum rules at the slow
+corner, minimum at the fast one), which read final 12 as sign-off does;
+their forms ran from the work tree ahead of the commit that landed
+flow/eco.tcl, which keeps each form's settings.

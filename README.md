@@ -22,10 +22,13 @@ violation. `signoff run signoff/cpmd.toml` on it (commit 3c12b7a,
 2,346 s) reads SIGNOFF OPEN: 28 groups pass, and slack and
 electrical are open on the rows of signoff/pending. The open items are
 few:
-setup at the slow corner on one endpoint, slew on nets that the routed
-antenna repair hung with diodes, and one SRAM output's capacitance. The
-project's own clock check misses insertion and skew at the slow corner.
-The record is runs/trial_12.rst.
+setup at the slow corner on one endpoint, slew on nets of the history unit
+that cross the SRAM row, and one SRAM output's capacitance. The project's
+own clock check misses insertion and skew at the slow corner. The record
+is runs/trial_12.rst. Four forms of a routed repair round on trial 12's
+database (runs/eco_12.rst) each made setup worse, and the flow keeps none;
+a run from a clean checkout (trial 13, runs/trial_13.rst) gave a worse
+result than trial 12, since the flow's later stages do not repeat exactly.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -72,15 +75,25 @@ groups listed as passing in runs/trial_12.rst.
 
 Open, each with its row in signoff/pending where sign-off judges it:
 
-- Setup at the slow corner: -0.160 ns on one endpoint, from `u_input/symbol_count[1]` to `u_registers/core_rdata[17]`. The flow's own extraction read
-  +0.087 ns on the same layout. The routed ECO (flow/eco.tcl) extracts and
-  reports but runs no repair round; its earlier forms stopped with the
-  messages in runs/trial_8.rst.
-- Slew: 684 pins over 0.5 ns at the slow corner, worst 1.599 ns on a net of the history unit that carries 11 diodes. The diodes of the antenna repair after detailed
-  routing come after the last `repair_design`, and on a few nets of the
-  history unit many diodes share one weak driver.
+- Setup at the slow corner: -0.160 ns on one endpoint, from
+  `u_input/symbol_count[1]` to `u_registers/core_rdata[17]` (trial 12).
+  Routed repair rounds (flow/eco.tcl, runs/eco_12.rst) made it worse in
+  every form: -2.831 ns with the margins of the repair at global route,
+  -0.566 ns without them, -0.265 ns with sizing alone. Each net that a
+  round routes again, and the router's moves of its neighbours, find
+  detours round the SRAM row, and the ACS states carry up to 0.82 ns of
+  clock skew between their own registers. The flow keeps no round
+  (`CPMD_ECO_ROUNDS` = 0); its final stage extracts with the kit's maximum
+  and minimum rules, which read trial 12 as sign-off does.
+- Slew: 684 pins over 0.5 ns at the slow corner, worst 1.599 ns. The cause
+  is wire, not the diodes that the earlier row named: nets of the history
+  unit cross the south SRAM row through a 60 um gap, about 0.4 pF behind
+  one buffer that the repair at global route placed at the macro's edge.
+  Routed rounds brought the count to 266 pins (eco 12c) only at the cost of
+  setup. The cure lies before routing, in where those buffers go.
 - Capacitance: one SRAM output (`u_history/u_snapshot_ram` `dout0[8]`,
-  29.65 fF against 27.56 fF at the slow corner).
+  29.65 fF against 27.56 fF at the slow corner). A buffer at the pin cures
+  it (eco 12c and 12d), but those rounds lost setup elsewhere.
 - `core_clk` insertion (3.626 ns against 3.5 ns) and skew (0.666 ns against
   0.6 ns) at the slow corner on the final layout. This is the fourth tree
   built to the budget (trial 8's three trees: 5.554, 4.659 and 5.029 ns;
@@ -88,9 +101,16 @@ Open, each with its row in signoff/pending where sign-off judges it:
   from the pin at the south-west corner to the far end of the south band,
   and the tap, gate and leaf stages take about 1.4 ns below it. The
   balancing is set from placement estimates, and routing moved the
-  channel's branch 0.3 ns earlier.
-- `make signoff` from a clean checkout has not been timed: the flow takes
-  about 4 hours on this machine, and trial 12 was run stage by stage.
+  channel's branch 0.3 ns earlier. Trial 13 read 3.602 ns and 0.619 ns.
+- `make signoff` from a clean checkout (trial 13, commit a893ff8) took
+  2 h 55 min to its clock check, which failed on the miss above and
+  stopped it; the other own checks then passed in 961 s with `make -k`,
+  and the sign-off run read SIGNOFF FAIL (2,305 s): setup -1.546 ns and
+  slew 623 pins at the slow corner on the pending rows, and the record
+  group, which holds trial 12's figures. The Makefile now runs the own checks with `-k`
+  and the sign-off run after them. The stages from the clock tree on are
+  not repeatable run to run: trial 13's global route read -1.147 ns of
+  setup where trial 12's read -0.186 ns, from the same placement.
 - The cell count is 2.8 times the planned estimate. Six mutants survive the
   default draw, each with its reason in runs/mutants.rst.
 
@@ -117,12 +137,12 @@ beside it.
 | `make early` | `signoff --early` on the placed database |
 | `make check-clock-tree` | clock tree, then insertion, skew and clock slew at both corners and modes |
 | `make grt` | global routing with the congestion picture |
-| `make gds` | detailed routing with antenna repair, fill cells, the routed ECO's extraction and report (flow/eco.tcl), the final database, GDS and the routed picture |
+| `make gds` | detailed routing with antenna repair, fill cells, the routed ECO's extraction at both corners and its report (flow/eco.tcl; no repair round), the final database, GDS and the routed picture |
 | `make views` | the hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode); `make check-views` reads each back |
 | `make check-clock-tree-final` | insertion, skew and clock slew on the final database with its extracted SPEF |
 | `make reset-x` | four-state simulation after reset (Icarus) |
 | `make scan-shift` | shift through every scan chain of the final netlist (Icarus) |
-| `make signoff` | everything from a clean checkout, the project's own checks, then `signoff run` |
+| `make signoff` | everything from a clean checkout, the project's own checks (with `-k`), then `signoff run`; fails if any of them failed |
 
 Builds go to build/, which is best made a link to a scratch folder. Nothing
 under build/ is committed.
