@@ -40,8 +40,12 @@ A second result, not a repeat
 
 Placement repeated trial 12 exactly (the same ``3_place.odb``). The clock
 tree stage reported the same figures as cts 12 (126 taps, setup +0.002 ns,
-hold +0.068 ns at the fast corner) but wrote a different database, and
-from global routing on the results part:
+hold +0.068 ns at the fast corner), and its database differs from cts 12's
+in its bytes only: the same 154,014 instances with the same cells, places
+and orientations, and the same connections on all 114,055 nets (compared
+by an odb session). Global routing with its repair then parted: 158,088
+instances against trial 12's 158,282, 2,647 of them with another cell or
+place, and 756 nets connected otherwise. From there the results part:
 
 ===============================  ===============  ===============
 figure                           trial 12         trial 13
@@ -67,9 +71,11 @@ sign-off capacitance, pins over  1 (29.65 fF)     1 (29.4 fF)
 sign-off verdict                 OPEN             FAIL (record)
 ===============================  ===============  ===============
 
-The stages from the clock tree on use eight threads (routing twelve), and
-their results are not repeatable from run to run on this machine: the
-same inputs gave a global-route setup 0.96 ns apart. The worst setup
+The global route stage runs on eight threads (detailed routing on twelve),
+and its result is not repeatable from run to run on this machine: the
+same clock-tree database gave a global-route setup 0.96 ns apart. Its
+cause in the stage (the router's threads or the repair's) was not found
+in this run. The worst setup
 endpoint is the same in both (``u_input/symbol_count[1]`` to
 ``u_registers/core_rdata[17]``). Trial 12 is the better of the two, and
 the block's figures stay trial 12's.

@@ -108,9 +108,10 @@ Open, each with its row in signoff/pending where sign-off judges it:
   and the sign-off run read SIGNOFF FAIL (2,305 s): setup -1.546 ns and
   slew 623 pins at the slow corner on the pending rows, and the record
   group, which holds trial 12's figures. The Makefile now runs the own checks with `-k`
-  and the sign-off run after them. The stages from the clock tree on are
-  not repeatable run to run: trial 13's global route read -1.147 ns of
-  setup where trial 12's read -0.186 ns, from the same placement.
+  and the sign-off run after them. The global route stage is not
+  repeatable run to run: from a clock-tree database equal to trial 12's
+  in every cell, place and connection, trial 13's global route read
+  -1.147 ns of setup where trial 12's read -0.186 ns.
 - The cell count is 2.8 times the planned estimate. Six mutants survive the
   default draw, each with its reason in runs/mutants.rst.
 
