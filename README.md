@@ -123,9 +123,9 @@ ones, runs `signoff` on the lock, the design, the bench, coverage and
 mutants, runs the bench at 64 lanes and the four-state simulation after
 reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
-placed database. A run from a fresh clone with an empty HOME took 2,033 s
-(34 minutes) at commit 3be2db2, on a machine that was running a placement
-beside it.
+placed database. A run from a fresh clone with an empty HOME took 2,055 s
+(34 minutes) at commit 50719dd, on a machine that was running a sign-off
+run beside it.
 
 | command | what it does |
 |---|---|
