@@ -107,8 +107,9 @@ Open, each with its row in signoff/pending where sign-off judges it:
   stopped it; the other own checks then passed in 961 s with `make -k`,
   and the sign-off run read SIGNOFF FAIL (2,305 s): setup -1.546 ns and
   slew 623 pins at the slow corner on the pending rows, and the record
-  group, which holds trial 12's figures. The Makefile now runs the own checks with `-k`
-  and the sign-off run after them. The global route stage is not
+  group failed, since runs/signoff.csv holds trial 12's figures. The
+  Makefile now runs the own checks with `-k` and the sign-off run after
+  them. The global route stage is not
   repeatable run to run: from a clock-tree database equal to trial 12's
   in every cell, place and connection, trial 13's global route read
   -1.147 ns of setup where trial 12's read -0.186 ns.
