@@ -142,6 +142,21 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 0
+# With CPMD_GRT_REPAIR = 1, flow/route.tcl follows the stock repair by
+# moving buffers that stand more than CPMD_STRAY_LIMIT um outside the box of
+# their driver and loads back beside their drivers, giving nets that cross
+# the lower macro row buffers at the mouths of their gap where their path
+# through it is longer than CPMD_GAP_LENGTH um, and repairing timing again.
+# Trial 12's stock repair left 187 buffers more than 200 um from their nets
+# (up to 560 um, legalized off the macros), and every slew miss of its
+# sign-off and its worst setup path were on such nets. The step is off
+# until a routed trial shows that it gains (runs/trial_14.rst).
+export CPMD_GRT_REPAIR = 0
+export CPMD_GAP_LENGTH = 500
+export CPMD_GAP_BUFFER = sky130_fd_sc_hd__buf_8
+export CPMD_STRAY_LIMIT = 50
+# Setup margin of the repair at global route, on top of the uncertainty
+export CPMD_GRT_SETUP_MARGIN = 0.2
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Track share that global routing leaves to detailed routing, per layer
 # (flow/route.tcl sets it before the first route). With 0.3 and 0.2 on met1
@@ -253,10 +268,10 @@ cts_inputs = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CPMD_FUNC_SDC)
 cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 	CPMD_GATE_SPLIT_SIZE CPMD_GATE_SPLIT_DIAMETER CPMD_TAP_BRANCHES \
 	HOLD_SLACK_MARGIN MACRO_HALO NUM_CORES
-grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+grt_inputs = $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/gap_buffers.tcl
 grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS CPMD_GRT_ADJUSTMENT \
 	CPMD_GRT_ANTENNAS CPMD_GRT_ANTENNA_GCELLS CPMD_GRT_INCREMENTAL_ITERATIONS CPMD_GRT_CLOCK_NDR \
-	NUM_CORES
+	CPMD_GRT_REPAIR CPMD_GAP_LENGTH CPMD_GAP_BUFFER CPMD_STRAY_LIMIT CPMD_GRT_SETUP_MARGIN NUM_CORES
 route_inputs = $(POST_GLOBAL_ROUTE_TCL) $(PRE_DETAIL_ROUTE_TCL)
 route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT NUM_CORES \
 	CPMD_ROUTE_THREADS

@@ -173,6 +173,42 @@ puts "Floorplan: $cleared row segments cleared from the gaps"
 proc is_register {inst} {
   return [regexp {__(s?e?df|dlx|dlr|s?dlclkp)} [[$inst getMaster] getName]]
 }
+
+# Add to cells what the front's outputs reach, through every accepted cell
+# that is not a register, up to macro pins
+proc forward_cells {cells front accept} {
+  while {[llength $front] > 0} {
+    set inst [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        set name [$other getName]
+        if {[$load isOutputSignal] || [dict exists $cells $name] || [[$other getMaster] isBlock]
+            || ![{*}$accept $other]} {
+          continue
+        }
+        dict set cells $name 1
+        if {![is_register $other]} {
+          lappend front $other
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc any_cell {inst} {
+  return 1
+}
+
+proc history_gate {inst} {
+  return [expr {![is_register $inst] && [regexp {^u_history[./]} [$inst getName]]}]
+}
 set queue_cells [dict create]
 set front {}
 foreach inst [$block getInsts] {
@@ -185,27 +221,7 @@ set queue_registers [dict size $queue_cells]
 if {$queue_registers == 0} {
   utl::error FLW 908 "No count-cycle queue register found in the survivor unit."
 }
-while {[llength $front] > 0} {
-  set inst [lindex $front end]
-  set front [lrange $front 0 end-1]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      set other [$load getInst]
-      set name [$other getName]
-      if {[$load isOutputSignal] || [dict exists $queue_cells $name] || [[$other getMaster] isBlock]} {
-        continue
-      }
-      dict set queue_cells $name 1
-      if {![is_register $other]} {
-        lappend front $other
-      }
-    }
-  }
-}
+set queue_cells [forward_cells $queue_cells $front any_cell]
 set grown 1
 while {$grown} {
   set grown 0
@@ -241,6 +257,29 @@ while {$grown} {
 puts [format "Floorplan: count-cycle queue kept out of the channel, %d registers and %d other cells" \
   $queue_registers [expr {[dict size $queue_cells] - $queue_registers}]]
 
+# The snapshot multiplexer stays with the snapshot registers: it takes the
+# 240 register bits down to the 30-bit word that the snapshot macro
+# writes, so outside the channel only that word and the word select cross
+# the lower macro row. In the channel, its 240 inputs made 264 of the 380
+# nets that cross the row on trial 12, more than the gaps carry, and global
+# routing sent them round other gaps (runs/trial_14.rst). Its cells are the
+# gates reached from the snapshot registers' outputs before a register or
+# a macro pin.
+set front {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_history[./]snapshot\\?\[} [$inst getName]]} {
+    lappend front $inst
+  }
+}
+if {[llength $front] == 0} {
+  utl::error FLW 911 "No snapshot register found in the history unit."
+}
+set mux_cells [forward_cells [dict create] $front history_gate]
+if {[dict size $mux_cells] == 0} {
+  utl::error FLW 912 "No snapshot multiplexer cell found in the history unit."
+}
+puts [format "Floorplan: snapshot multiplexer kept out of the channel, %d cells" [dict size $mux_cells]]
+
 set channel_box [list $core_lx $channel_bottom [expr {$x - $gap}] $channel_top]
 set region [odb::dbRegion_create $block channel_units]
 $region setRegionType EXCLUSIVE
@@ -254,7 +293,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_history[./]snapshot\\?\[} [$inst getName]]} {
     continue
   }
-  if {[dict exists $queue_cells [$inst getName]]} {
+  if {[dict exists $queue_cells [$inst getName]] || [dict exists $mux_cells [$inst getName]]} {
     continue
   }
   if {[regexp {^u_(survivor|history)[./]} [$inst getName]]} {

@@ -1,5 +1,7 @@
 # Global route hooks
 
+source [file join [file dirname [info script]] gap_buffers.tcl]
+
 # Keep a site free beside each tie cell before any legalization
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -13,6 +15,8 @@ set ::cpmd_stage_names [dict create \
   congestion_post_repair_design "after repair_design" \
   congestion_post_repair_timing "after repair_timing" \
   congestion_post_recover_power "after power recovery" \
+  congestion_post_gap_buffers "after the gap buffers" \
+  congestion_post_repair_timing_own "after the second repair_timing" \
   congestion_post_antennas "after antenna repair"]
 
 proc cpmd_overflow_gcells {file} {
@@ -67,6 +71,11 @@ if { ![grt::have_routes] } {
   # stock one repairs to 80% of the slew and capacitance limits instead.
   set ::env(SLEW_MARGIN) 20
   set ::env(CAP_MARGIN) 20
+
+  # Repair setup with margin
+  # Detailed routing and sign-off's extraction moved trial 13's worst setup
+  # path by 0.4 ns from its figure at global route.
+  set ::env(SETUP_SLACK_MARGIN) $::env(CPMD_GRT_SETUP_MARGIN)
 
   # Reserve track share for detailed routing
   # The lower layers hold the cell pins and most local wires, so they keep
@@ -155,6 +164,54 @@ if { ![grt::have_routes] } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-met4
 } else {
   set summary [list]
+
+  # Buffers round the lower macro row
+  # After the stock repair, buffers that it legalized away from their nets
+  # go back beside their drivers, the nets that cross the lower macro row get
+  # buffers at the mouths of their gap (flow/gap_buffers.tcl gives the
+  # reasons), and timing is repaired again. repair_design cannot follow:
+  # after any incremental route it stops with EST-0104 (inconsistent
+  # parasitics state), as it did after the diodes.
+  proc cpmd_legalize_and_route {report} {
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report.rpt
+    estimate_parasitics -global_routing
+  }
+  if {$::env(CPMD_GRT_REPAIR)} {
+    set line [format "Global route: after the stock repair, %d buffers more than %s um outside the box of their driver and loads" \
+      [cpmd_count_stray_buffers $::env(CPMD_STRAY_LIMIT)] $::env(CPMD_STRAY_LIMIT)]
+    puts $line
+    lappend summary $line
+    lappend summary [format "Global route: after the stock repair, setup slow WNS %.3f ns, %d pins over the slew limit" \
+      [sta::worst_slack -max -corner slow] [sta::max_slew_violation_count]]
+
+    set start [clock seconds]
+    global_route -start_incremental
+    set moved [cpmd_move_stray_buffers $::env(CPMD_STRAY_LIMIT)]
+    lassign [cpmd_buffer_crossings $::env(CPMD_GAP_LENGTH) $::env(CPMD_GAP_BUFFER)] nets buffers
+    # Buffers whose loads the gap buffers took over stand apart now too
+    incr moved [cpmd_move_stray_buffers $::env(CPMD_STRAY_LIMIT)]
+    cpmd_legalize_and_route congestion_post_gap_buffers
+    set line [format "Global route: %d buffers on %d nets across the macro row, %d stray buffers moved (%d s)" \
+      $buffers $nets $moved [expr {[clock seconds] - $start}]]
+    puts $line
+    lappend summary $line
+    lappend summary [format "Global route: after the gap buffers, setup slow WNS %.3f ns, %d pins over the slew limit" \
+      [sta::worst_slack -max -corner slow] [sta::max_slew_violation_count]]
+
+    set start [clock seconds]
+    repair_timing_helper
+    global_route -start_incremental
+    cpmd_legalize_and_route congestion_post_repair_timing_own
+    set line [format "Global route: repair_timing took %d s" [expr {[clock seconds] - $start}]]
+    puts $line
+    lappend summary $line
+  }
+
+  set line [format "Global route: %d buffers more than %s um outside the box of their driver and loads" \
+    [cpmd_count_stray_buffers $::env(CPMD_STRAY_LIMIT)] $::env(CPMD_STRAY_LIMIT)]
+  puts $line
+  lappend summary $line
 
   # Gate the antenna repair on the first route
   # The report lists gcells that the layer assignment clears afterwards:
