@@ -225,3 +225,56 @@ CR10   low       Shift hold across trees and lockup latches is    No change. Cha
                  not discussed.                                   lockup latch.                                    and the scan shift simulation on the final
                                                                                                                    netlist (trial 12).
 =====  ========  ===============================================  ===============================================  ==============================================
+
+Snapshot multiplexer and gap buffer review
+------------------------------------------
+
+Two changes made for trial 14 were reviewed against the statement of work
+and the plan by one reviewer who had no part in them: the snapshot
+multiplexer placed with the snapshot registers outside the channel, and the
+repair at global route that first moves stray buffers back to their drivers
+and buffers the nets that cross the lower macro row at the mouths of their
+gap. The reviewer read a short description of both and no code. Trial 14
+has not reached detailed routing, so only SR5 and SR6 are covered by runs
+so far. The other rows name the checks that will cover them on the next
+routed trial.
+
+=====  ========  ===============================================  ===============================================  ==============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ==============================================
+SR1    high      The snapshot register's clock gate stays in the  No change. The tree builder puts a copy of each  flow/check_clock_tree.py on the final
+                 channel, so its gated clock crosses the macro    clock gate at the taps of its registers, so the  database, and sign-off's clock gating checks.
+                 row and may break the insertion and skew         snapshot registers' copies stand at south band
+                 limits.                                          taps. Each copy's enable is timed against that
+                                                                  copy's clock.
+SR2    high      repair_design after the move legalizes new       The stage counts the buffers that stand more     The global route summary (stray count after
+                 buffers off the macros again, and the move may   than 50 um outside their nets after the repair   the repair) and sign-off's slew and
+                 take clock buffers.                              and reports them. Only buffers between two       capacitance checks.
+                                                                  signal nets move, so no clock buffer does.
+SR3    high      Setup is repaired at the slow corner only, and   No change. repair_timing repairs setup and hold  Sign-off hold in ``func`` and ``shift`` at
+                 hold is not repaired after the buffers move.     at the slow and fast corners with a hold margin  every corner.
+                                                                  of 0.05 ns, and the flow's SDC leaves the test
+                                                                  ports free so that shift paths are repaired
+                                                                  too.
+SR4    medium    The word select crosses the row south and the    No change. Both are one register-to-macro path   Sign-off setup at the slow corner on the
+                 word crosses back north in the same cycle.       within the 12.8 ns cycle, with the macro's       snapshot macro's data pins.
+                                                                  typical view derated by 10%.
+SR5    medium    The rule for the multiplexer's cells may take    The set is taken at the floorplan, before scan   The floorplan log of trial 14 (172 cells) and
+                 the macro wrapper's logic or scan buffers.       stitching, from history unit cells only, and     the crossing count at placement.
+                                                                  stops at registers and macro pins.
+SR6    medium    With no region of its own, the multiplexer may   The channel region is exclusive, so the          The crossing count of trial 14's placement:
+                 be drawn into the channel or a gap.              multiplexer cannot enter it, and the gaps hold   179 nets against 379 for trial 12.
+                                                                  no rows. Trial 14's global placement diverged
+                                                                  and was reverted at an overflow of 0.245, which
+                                                                  a region for the snapshot cells may cure.
+SR7    medium    Each net takes the nearest gap, which may crowd  The buffers take the gap of the shortest path,   The congestion reports of global route after
+                 the west strip and the gap west of column 1.     and global routing reports overflow after each   each repair step.
+                 The description miscounted the gaps.             step. The row has a strip at the west edge,
+                                                                  three gaps between columns and the strip east
+                                                                  of the macros.
+SR8    low       The setup margin's relation to the uncertainty,  The 0.2 ns margin comes on top of the 0.38 ns    The record of trial 14 (settings and stage
+                 the legalization after each move, the scan       uncertainty. Each step legalizes and routes      order) and the scan shift simulation on the
+                 restitch and the estimate marks are not stated.  again. Scan chains are stitched after global     next final netlist.
+                                                                  placement, so they follow the moved flops.
+                                                                  Paths into the macros remain estimates.
+=====  ========  ===============================================  ===============================================  ==============================================

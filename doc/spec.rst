@@ -762,12 +762,17 @@ Each area is an exclusive placement region that holds its unit's cells
 during global placement only. The placer fills every region to the same
 target density of 50%, so a region that is larger than its cells need keeps
 free rows, and the fill at placement above is reached by the region's size.
-The regions are removed before repair, so that repair, clock and antenna
-cells are placed where their nets need them. The metric snapshot registers
-and the survivor unit's count-cycle queue belong to no area and take free
-rows between the columns. Rows end 10 um from every macro (the halo), and
-the gaps beside the macro columns hold no rows, so that the macros' west-edge
-pins, the straps and the clock trunk keep them.
+The regions are removed before repair, so that repair, clock and antenna cells
+are placed where their nets need them. The metric snapshot registers and the
+survivor unit's count-cycle queue belong to no area and take free rows between
+the columns. The snapshot multiplexer (the gates from the 240 snapshot
+register bits to the 30-bit word that the snapshot macro writes) stays out of
+the channel with its registers, so that only the word and its one-hot select
+cross the lower macro row. With the multiplexer in the channel, 379 nets
+crossed the row at placement (264 of them from the history unit), more than
+the gaps carry; with it in the south band, 179 did. Rows end 10 um from every
+macro (the halo), and the gaps beside the macro columns hold no rows, so that
+the macros' west-edge pins, the straps and the clock trunk keep them.
 
 With the synthesized netlist of the RTL freeze the flow derives the areas
 below (um, lower left and upper right corner). The die is 2,796.22 by

@@ -69,6 +69,10 @@ place 13               a893ff8   placement     -1.672     -50.772    --      -- 
 cts 13                 a893ff8   clock tree    +0.002     0          +0.068  --        --     --              trial_13.rst
 grt 13                 a893ff8   global route  -1.147     -1.730     +0.041  0         --     --              trial_13.rst
 route 13               a893ff8   detail route  --         --         --      --        0      --              trial_13.rst
+place 14               61f29fb   placement     -0.589     -5.030     --      --        --     2,399,516       trial_14.rst
+cts 14                 61f29fb   clock tree    -0.001     -0.001     +0.055  --        --     --              trial_14.rst
+grt 14 (stopped)       61f29fb   global route  --         --         --      --        --     --              trial_14.rst
+grt 14g (stopped)      see rec.  global route  --         --         --      --        --     --              trial_14.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count

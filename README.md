@@ -29,6 +29,11 @@ is runs/trial_12.rst. Four forms of a routed repair round on trial 12's
 database (runs/eco_12.rst) each made setup worse, and the flow keeps none;
 a run from a clean checkout (trial 13, runs/trial_13.rst) gave a worse
 result than trial 12, since the flow's later stages do not repeat exactly.
+Trial 14 (runs/trial_14.rst) takes the snapshot multiplexer out of the
+channel, which halves the nets that cross the lower SRAM row and cut the
+placement's setup miss from -1.672 to -0.589 ns; it was stopped at global
+route, where the repair took three hours and the route after it looped on
+overflow, so the figures below stay trial 12's.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -85,12 +90,19 @@ Open, each with its row in signoff/pending where sign-off judges it:
   clock skew between their own registers. The flow keeps no round
   (`CPMD_ECO_ROUNDS` = 0); its final stage extracts with the kit's maximum
   and minimum rules, which read trial 12 as sign-off does.
-- Slew: 684 pins over 0.5 ns at the slow corner, worst 1.599 ns. The cause
-  is wire, not the diodes that the earlier row named: nets of the history
-  unit cross the south SRAM row through a 60 um gap, about 0.4 pF behind
-  one buffer that the repair at global route placed at the macro's edge.
-  Routed rounds brought the count to 266 pins (eco 12c) only at the cost of
-  setup. The cure lies before routing, in where those buffers go.
+- Slew: 684 pins over 0.5 ns at the slow corner, worst 1.599 ns, on 26
+  nets that cross the lower SRAM row. Two causes add up
+  (runs/trial_14.rst): repair_design buffers along Steiner trees that run
+  over the SRAMs, and a buffer that lands on one is legalized up to 560 um
+  from its net (187 buffers stand more than 200 um outside their nets);
+  and the snapshot multiplexer stood in the channel, so its 240 input bits
+  crossed the row (264 of the 380 crossing nets), more than the gaps carry,
+  and global routing sent them round other gaps. Since commit 61f29fb the
+  multiplexer stays with its registers in the south band (179 crossing nets
+  at placement), and flow/gap_buffers.tcl can move stray buffers back and
+  buffer the crossing nets at the gaps' mouths (`CPMD_GRT_REPAIR`, off).
+  Trial 14, the first trial with the new placement, was stopped at global
+  route (runs/trial_14.rst).
 - Capacitance: one SRAM output (`u_history/u_snapshot_ram` `dout0[8]`,
   29.65 fF against 27.56 fF at the slow corner). A buffer at the pin cures
   it (eco 12c and 12d), but those rounds lost setup elsewhere.
@@ -124,9 +136,9 @@ ones, runs `signoff` on the lock, the design, the bench, coverage and
 mutants, runs the bench at 64 lanes and the four-state simulation after
 reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
-placed database. A run from a fresh clone with an empty HOME took 2,055 s
-(34 minutes) at commit 50719dd, on a machine that was running a sign-off
-run beside it.
+placed database. A run from a fresh clone with an empty HOME took 1,928 s
+(32 minutes) at commit 61f29fb, on a machine that was running two global
+route stages beside it.
 
 | command | what it does |
 |---|---|
