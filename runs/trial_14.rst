@@ -122,21 +122,26 @@ extra iterations (usage 34% on met1, 34% on met2, 27% on met3, 17% on
 met4). The stock repair_design then took 11,476 s, against 3,243 s on
 trial 12, for about the same work (13,011 slew violations found, 12,110
 cells resized, 1,698 buffers in 3,538 nets, against 12,199, 11,418, 1,598
-and 3,261). The incremental route after it met overflow and began to
-drop the trunk nets' rules one at a time and start its overflow iterations
-again, as an earlier trial did (the reason for ``CPMD_GRT_CLOCK_NDR`` in
-flow/config.mk); it had not ended 20 minutes later, when the session had
-to land, so trial 14 has no global-route figure and trial 14g never reached
-its gap buffers. Both were stopped there.
+and 3,261). The incremental route after it met overflow and dropped the trunk
+nets' rules one at a time, starting its overflow iterations again each
+time, as an earlier trial did (the reason for ``CPMD_GRT_CLOCK_NDR`` in
+flow/config.mk). It ended after 1,924 s (trial 12: 101 s) with 122 gcells
+over capacity, 116 of them horizontal overflow in correlator 0's area
+(x 300 to 500 um, y 600 to 800 um, its nets and the correlator words to
+the lanes). repair_timing then started from -2.913 ns at the slow corner
+with the 0.2 ns margin (299 endpoints, the worst in correlator 0), where
+trial 12's started from -0.788 ns without one. The snapshot
+multiplexer itself stands beside its registers at the gap east of column 1
+(median x 1,063 um, y 683 um), as intended. Trial 14g repeated trial 14's
+stock repair row for row and was stopped before its own steps, since it
+would have reached them well after the session had to land.
 
 Global placement of trial 14 diverged (GPL-0324) and went back to its
 iteration 368 at an overflow of 0.245, where trial 12's placement ended
-normally. The snapshot registers and their multiplexer belong to no region,
-and the denser placement that the divergence leaves is the likely cause of
-both the slow repair and the overflow after it. Not checked yet:
+normally. The denser placement that the divergence leaves is the likely
+cause of the slow repair and of the overflow in correlator 0's area, but
+that was not shown. Not checked yet:
 
-- the congestion map after repair_design, which the stopped route never
-  wrote;
 - whether a region for the snapshot cells beside the ACS, or
   ``CPMD_GRT_CLOCK_NDR = 0``, lets the stage through;
 - the gap buffers in the flow (trial 14g), which the sessions above judged
