@@ -130,7 +130,13 @@ over capacity, 116 of them horizontal overflow in correlator 0's area
 (x 300 to 500 um, y 600 to 800 um, its nets and the correlator words to
 the lanes). repair_timing then started from -2.913 ns at the slow corner
 with the 0.2 ns margin (299 endpoints, the worst in correlator 0), where
-trial 12's started from -0.788 ns without one. The snapshot
+trial 12's started from -0.788 ns without one. It ended after 720 s at
++0.092 ns against the margin, with 6 endpoints short of it, and the
+route after it took 228 s. After the stock repair, 224 buffers stood more
+than 50 um outside the box of their driver and loads. The antenna repair
+put 1,818 diodes in its first round, and its second round's route was
+again dropping the trunk nets' rules when the run was stopped, so the
+stage wrote no database. The snapshot
 multiplexer itself stands beside its registers at the gap east of column 1
 (median x 1,063 um, y 683 um), as intended. Trial 14g repeated trial 14's
 stock repair row for row and was stopped before its own steps, since it

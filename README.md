@@ -32,8 +32,8 @@ result than trial 12, since the flow's later stages do not repeat exactly.
 Trial 14 (runs/trial_14.rst) takes the snapshot multiplexer out of the
 channel, which halves the nets that cross the lower SRAM row and cut the
 placement's setup miss from -1.672 to -0.589 ns; it was stopped at global
-route, where the repair took three hours and the route after it looped on
-overflow, so the figures below stay trial 12's.
+route, where the repair took three hours and left 122 gcells over capacity
+in correlator 0's area, so the figures below stay trial 12's.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test.
