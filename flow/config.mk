@@ -94,6 +94,16 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # ACS box at 68%. With 0 the passes only weight the nets, and the buffers
 # come from repair_design on the placed cells.
 export GPL_KEEP_OVERFLOW = 0
+# Trial 14's global placement stopped at iteration 370 on a divergence test
+# (GPL-0324: the top level's overflow rose from 0.24 to 0.27 as the channel
+# region reached its target) and went back to iteration 368, where the
+# correlator areas stood at an overflow of 0.36 to 0.37; legalization then
+# spread them, and global routing overflowed in correlator 0's area. With
+# -disable_revert_if_diverge a divergence stops the stage (GPL-0307) in
+# place of going on from the poorer snapshot: the first placement of trial
+# 15 stopped so, and placing the snapshot registers in the ACS's area
+# (flow/floorplan.tcl) cured it.
+export GLOBAL_PLACEMENT_ARGS = -disable_revert_if_diverge
 
 # Scan chains are stitched by location after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -263,7 +273,7 @@ floorplan_settings = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_GAP MA
 pdn_inputs = $(PDN_TCL) $(POST_PDN_TCL)
 place_inputs = $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRE_GLOBAL_PLACE_TCL) $(PRE_RESIZE_TCL) \
 	$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
-place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW NUM_CORES
+place_settings = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW GLOBAL_PLACEMENT_ARGS NUM_CORES
 cts_inputs = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CPMD_FUNC_SDC)
 cts_settings = SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
 	CPMD_GATE_SPLIT_SIZE CPMD_GATE_SPLIT_DIAMETER CPMD_TAP_BRANCHES \

@@ -264,7 +264,10 @@ puts [format "Floorplan: count-cycle queue kept out of the channel, %d registers
 # nets that cross the row on trial 12, more than the gaps carry, and global
 # routing sent them round other gaps (runs/trial_14.rst). Its cells are the
 # gates reached from the snapshot registers' outputs before a register or
-# a macro pin.
+# a macro pin. The registers load the ACS's metrics, so they and the
+# multiplexer join the ACS's area in the south band: left free (trial 14),
+# they drew the global placer's top level into a divergence (GPL-0324) from
+# which it went back to an overflow of 0.245.
 set front {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_history[./]snapshot\\?\[} [$inst getName]]} {
@@ -351,7 +354,12 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     continue
   }
-  set unit [south_unit [$inst getName]]
+  set name [$inst getName]
+  if {[regexp {^u_history[./]snapshot\\?\[} $name] || [dict exists $mux_cells $name]} {
+    set unit acs
+  } else {
+    set unit [south_unit $name]
+  }
   if {$unit eq ""} {
     continue
   }

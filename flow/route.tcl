@@ -213,11 +213,17 @@ if { ![grt::have_routes] } {
   puts $line
   lappend summary $line
 
-  # Gate the antenna repair on the first route
+  # Gate the antenna repair on the stage's routes
   # The report lists gcells that the layer assignment clears afterwards:
   # trial 10's first route listed 2 and its layer table showed no overflow.
-  # CPMD_GRT_ANTENNA_GCELLS is the most that the repair lets through.
-  set overflow [lindex $::cpmd_route_overflow 1]
+  # CPMD_GRT_ANTENNA_GCELLS is the most that the repair lets through, on
+  # every route of the stage so far: trial 14's first route had none, the
+  # route after the stock repair_design 122, and the antenna repair's own
+  # routes then dropped the trunk nets' rules round by round without end.
+  set overflow 0
+  foreach {name count} $::cpmd_route_overflow {
+    set overflow [expr {max($overflow, $count)}]
+  }
   set overflow_limit 10
   if {[info exists ::env(CPMD_GRT_ANTENNA_GCELLS)]} {
     set overflow_limit $::env(CPMD_GRT_ANTENNA_GCELLS)
