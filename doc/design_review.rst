@@ -234,10 +234,16 @@ and the plan by one reviewer who had no part in them: the snapshot
 multiplexer placed with the snapshot registers outside the channel, and the
 repair at global route that first moves stray buffers back to their drivers
 and buffers the nets that cross the lower macro row at the mouths of their
-gap. The reviewer read a short description of both and no code. Trial 14
-has not reached detailed routing, so only SR5 and SR6 are covered by runs
-so far. The other rows name the checks that will cover them on the next
-routed trial.
+gap. The reviewer read a short description of both and no code. Trial 15
+(runs/trial_15.rst) took the changes to sign-off, with the buffers at the
+gaps judged in a second work tree at global route (trial 15g), so every row
+now has its run: flow/check_clock_tree.py on final 15 (SR1: insertion and
+skew at the slow corner missed, as listed in the README), the stray count
+at global route (SR2), sign-off hold in both modes at every corner (SR3:
+passed) and setup at the slow corner (SR4: the snapshot macro's inputs at
++3.018 ns, none among the 13 failing endpoints), the floorplan log and crossing counts
+(SR5, SR6), trial 15g's congestion report (SR7) and the scan shift
+simulation on final 15 (SR8: passed).
 
 =====  ========  ===============================================  ===============================================  ==============================================
 id     severity  failing case                                     fix                                              covered by
@@ -247,9 +253,9 @@ SR1    high      The snapshot register's clock gate stays in the  No change. The
                  row and may break the insertion and skew         snapshot registers' copies stand at south band
                  limits.                                          taps. Each copy's enable is timed against that
                                                                   copy's clock.
-SR2    high      repair_design after the move legalizes new       The stage counts the buffers that stand more     The global route summary (stray count after
-                 buffers off the macros again, and the move may   than 50 um outside their nets after the repair   the repair) and sign-off's slew and
-                 take clock buffers.                              and reports them. Only buffers between two       capacitance checks.
+SR2    high      repair_design after the move legalizes new       The stage counts the buffers that stand more     The global route summary (stray count after the
+                 buffers off the macros again, and the move may   than 50 um outside their nets after the repair   repair: 179 on trial 15) and sign-off's slew
+                 take clock buffers.                              and reports them. Only buffers between two       and capacitance checks.
                                                                   signal nets move, so no clock buffer does.
 SR3    high      Setup is repaired at the slow corner only, and   No change. repair_timing repairs setup and hold  Sign-off hold in ``func`` and ``shift`` at
                  hold is not repaired after the buffers move.     at the slow and fast corners with a hold margin  every corner.
@@ -262,16 +268,18 @@ SR4    medium    The word select crosses the row south and the    No change. Bot
 SR5    medium    The rule for the multiplexer's cells may take    The set is taken at the floorplan, before scan   The floorplan log of trial 14 (172 cells) and
                  the macro wrapper's logic or scan buffers.       stitching, from history unit cells only, and     the crossing count at placement.
                                                                   stops at registers and macro pins.
-SR6    medium    With no region of its own, the multiplexer may   The channel region is exclusive, so the          The crossing count of trial 14's placement:
-                 be drawn into the channel or a gap.              multiplexer cannot enter it, and the gaps hold   179 nets against 379 for trial 12.
-                                                                  no rows. Trial 14's global placement diverged
-                                                                  and was reverted at an overflow of 0.245, which
-                                                                  a region for the snapshot cells may cure.
+SR6    medium    With no region of its own, the multiplexer may   The channel region is exclusive, so the          The crossing counts at placement: 179 nets on
+                 be drawn into the channel or a gap.              multiplexer cannot enter it, and the gaps hold   trial 14 and 177 on trial 15, against 379 for
+                                                                  no rows. Trial 14's global placement diverged    trial 12. Trial 15's placement log: every
+                                                                  and was reverted at an overflow of 0.245. Since  region reached the target overflow, with no
+                                                                  trial 15 the snapshot registers and the          divergence.
+                                                                  multiplexer belong to the ACS's exclusive area
+                                                                  (flow/floorplan.tcl).
 SR7    medium    Each net takes the nearest gap, which may crowd  The buffers take the gap of the shortest path,   The congestion reports of global route after
-                 the west strip and the gap west of column 1.     and global routing reports overflow after each   each repair step.
-                 The description miscounted the gaps.             step. The row has a strip at the west edge,
-                                                                  three gaps between columns and the strip east
-                                                                  of the macros.
+                 the west strip and the gap west of column 1.     and global routing reports overflow after each   each repair step: in trial 15g, 2 gcells were
+                 The description miscounted the gaps.             step. The row has a strip at the west edge,      over after 266 buffers on 167 nets, and
+                                                                  three gaps between columns and the strip east    repair_timing then stopped with EST-0104, so
+                                                                  of the macros.                                   the step stays off (runs/trial_15.rst).
 SR8    low       The setup margin's relation to the uncertainty,  The 0.2 ns margin comes on top of the 0.38 ns    The record of trial 14 (settings and stage
                  the legalization after each move, the scan       uncertainty. Each step legalizes and routes      order) and the scan shift simulation on the
                  restitch and the estimate marks are not stated.  again. Scan chains are stitched after global     next final netlist.

@@ -763,14 +763,17 @@ during global placement only. The placer fills every region to the same
 target density of 50%, so a region that is larger than its cells need keeps
 free rows, and the fill at placement above is reached by the region's size.
 The regions are removed before repair, so that repair, clock and antenna cells
-are placed where their nets need them. The metric snapshot registers and the
-survivor unit's count-cycle queue belong to no area and take free rows between
-the columns. The snapshot multiplexer (the gates from the 240 snapshot
-register bits to the 30-bit word that the snapshot macro writes) stays out of
-the channel with its registers, so that only the word and its one-hot select
-cross the lower macro row. With the multiplexer in the channel, 379 nets
-crossed the row at placement (264 of them from the history unit), more than
-the gaps carry; with it in the south band, 179 did. Rows end 10 um from every
+are placed where their nets need them. The survivor unit's count-cycle queue
+belongs to no area and takes free rows between the columns. The metric
+snapshot registers and the snapshot multiplexer (the gates from the 240
+snapshot register bits to the 30-bit word that the snapshot macro writes)
+belong to the ACS's area, since the registers load the ACS's metrics, so
+that only the word and its one-hot select cross the lower macro row. With
+the multiplexer in the channel, 379 nets crossed the row at placement (264
+of them from the history unit), more than the gaps carry; with it in the
+south band, 179 did (trial 14), and 177 with it in the ACS's area (trial
+15). With them in no area, trial 14's global placement diverged; with them
+in the ACS's area, trial 15's converged. Rows end 10 um from every
 macro (the halo), and the gaps beside the macro columns hold no rows, so that
 the macros' west-edge pins, the straps and the clock trunk keep them.
 
@@ -778,23 +781,24 @@ With the synthesized netlist of the RTL freeze the flow derives the areas
 below (um, lower left and upper right corner). The die is 2,796.22 by
 1,758.96 um, the core starts at 10.12, 10.88, and the south band ends at
 y 787.0, 10 um below the lower macro row. The fill is the cell density that
-trial 10 measured in each area on its placed database.
+trial 15 measured in each area on its placed database (cells whose centre
+lies in the area, taps left out).
 
 ============  ==================================  =================
 area          box                                 fill at placement
 ============  ==================================  =================
-input         10.12, 209.44 to 116.84, 786.08     37%
-apb           10.12, 10.88 to 116.84, 206.72      47%
-correlator 0  132.02, 399.84 to 535.90, 786.08    41%
-correlator 1  132.02, 10.88 to 535.90, 397.12     40%
-lanes 0       551.54, 399.84 to 1061.22, 786.08   40%
-lanes 1       551.54, 10.88 to 1061.22, 397.12    39%
-acs           1076.86, 141.44 to 1683.60, 655.52  33%
-lanes 2       1699.24, 399.84 to 2208.92, 786.08  39%
-lanes 3       1699.24, 10.88 to 2208.92, 397.12   39%
-correlator 2  2224.56, 399.84 to 2630.28, 786.08  40%
-correlator 3  2224.56, 10.88 to 2630.28, 397.12   41%
-output        2645.46, 10.88 to 2785.76, 786.08   40%
+input         10.12, 212.16 to 114.54, 786.08     37%
+apb           10.12, 10.88 to 114.54, 209.44      49%
+correlator 0  130.18, 399.84 to 526.24, 786.08    42%
+correlator 1  130.18, 10.88 to 526.24, 397.12     41%
+lanes 0       541.88, 399.84 to 1041.90, 786.08   40%
+lanes 1       541.88, 10.88 to 1041.90, 397.12    40%
+acs           1057.54, 141.44 to 1703.38, 655.52  33%
+lanes 2       1719.02, 399.84 to 2219.04, 786.08  39%
+lanes 3       1719.02, 10.88 to 2219.04, 397.12   40%
+correlator 2  2234.68, 399.84 to 2632.58, 786.08  41%
+correlator 3  2234.68, 10.88 to 2632.58, 397.12   41%
+output        2648.22, 10.88 to 2786.22, 786.08   40%
 ============  ==================================  =================
 
 The macro columns stand at x 70.38, 610.42, 1150.46 and 1690.50 um, each

@@ -73,6 +73,10 @@ place 14               61f29fb   placement     -0.589     -5.030     --      -- 
 cts 14                 61f29fb   clock tree    -0.001     -0.001     +0.055  --        --     --              trial_14.rst
 grt 14 (stopped)       61f29fb   global route  --         --         --      --        --     --              trial_14.rst
 grt 14g (stopped)      see rec.  global route  --         --         --      --        --     --              trial_14.rst
+place 15               00fce72   placement     -0.861     -7.055     --      --        --     2,405,855       trial_15.rst
+cts 15                 00fce72   clock tree    +0.076     0          +0.054  --        --     --              trial_15.rst
+grt 15                 00fce72   global route  -0.050     -0.050     +0.039  4         --     --              trial_15.rst
+grt 15g (failed)       see rec.  global route  --         --         --      2         --     --              trial_15.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -93,4 +97,8 @@ The eco rows are routed repair rounds on final 12's database, with the
 figures of the round's own extraction (the kit's maximum rules at the slow
 corner, minimum at the fast one), which read final 12 as sign-off does;
 their forms ran from the work tree ahead of the commit that landed
-flow/eco.tcl, which keeps each form's settings.
+flow/eco.tcl, which keeps each form's settings. Grt 15's overflow is that
+of the route after the diodes (every earlier route of the stage had none);
+grt 15g ran trial 15's clock-tree database with ``CPMD_GRT_REPAIR = 1`` and
+stopped in repair_timing, its overflow that of the route after the gap
+buffers.
