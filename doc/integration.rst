@@ -12,12 +12,11 @@ their west and east ends. The ports and registers are given in the interface
 description, and the function and its timing in the specification.
 
 Each figure below names the run it comes from, as listed in the run table
-(Runs). The final layout is that of trial 12. Its sign-off run leaves three
-groups open on a few items (setup at the slow corner on one endpoint, slew
-on nets that carry many antenna diodes, and one SRAM output's
-capacitance), and the ``core_clk`` tree misses its insertion and skew
-limits at the slow corner. Figures from trial 8 describe that earlier
-layout only.
+(Runs). The final layout is that of trial 15. Its sign-off run leaves
+setup at the slow corner open on 13 endpoints (-0.170 ns) and 255 pins over
+the slew limit at the slow corner (one at the typical corner), and the
+``core_clk`` tree misses its insertion and skew limits at the slow corner.
+Figures from trials 8 and 12 describe those earlier layouts only.
 
 Clocks and resets
 -----------------
@@ -69,19 +68,19 @@ Clock latency
 Insertion is counted from the block's clock pins, the delay of the
 ``sky130_fd_sc_hd__buf_2`` driver model into the root included, so balance
 your tree to the pin and do not count that driver again. The figures are
-flow/check_clock_tree.py's on the final layout of trial 12 with its
+flow/check_clock_tree.py's on the final layout of trial 15 with its
 extracted parasitics (``func`` and ``shift`` alike). Insertion and skew
 miss their limits of 3.5 ns and 0.6 ns at the slow corner:
 
 =============  =========  ================  =========  ==================
 clock, corner  earliest   latest            skew       SRAM clock pins
 =============  =========  ================  =========  ==================
-core_clk, ss   2.960 ns   3.626 ns          0.666 ns   3.080 to 3.267 ns
-core_clk, tt   1.715      2.086             0.371      1.768 to 1.878
-core_clk, ff   1.194      1.453             0.259      1.233 to 1.314
-pclk, ss       0.661      0.672             0.011      --
-pclk, tt       0.378      0.386             0.008      --
-pclk, ff       0.262      0.268             0.006      --
+core_clk, ss   2.809 ns   3.511 ns          0.702 ns   2.876 to 3.171 ns
+core_clk, tt   1.648      2.033             0.385      1.675 to 1.822
+core_clk, ff   1.145      1.420             0.275      1.175 to 1.271
+pclk, ss       0.662      0.667             0.005      --
+pclk, tt       0.379      0.383             0.004      --
+pclk, ff       0.263      0.266             0.003      --
 =============  =========  ================  =========  ==================
 
 Port budgets
@@ -297,16 +296,16 @@ inside the die edge, so your met5 must reach across the margin of the block
 to each end. ``make check-power-sources`` compares the feed points in the
 sign-off configuration with the final database.
 
-The workload draws 116 mW at the typical corner (trial 12 sign-off), about
+The workload draws 115 mW at the typical corner (trial 15 sign-off), about
 64 mA on each rail at 1.8 V, so each feed point carries about 0.5 mA on
 average. Each SRAM counts 4 mW in the drop analysis.
 
 =====  ==============================================  ========================  ===============
 rail   run                                             feed                      static drop
 =====  ==============================================  ========================  ===============
-VDD    trial 12 sign-off IR check, final layout        both ends of each met5    0.349% (6.28 mV)
+VDD    trial 15 sign-off IR check, final layout        both ends of each met5    0.346% (6.23 mV)
                                                        strap
-VSS    trial 12 sign-off IR check, final layout        both ends of each met5    0.349% (6.29 mV)
+VSS    trial 15 sign-off IR check, final layout        both ends of each met5    0.343% (6.17 mV)
                                                        strap
 =====  ==============================================  ========================  ===============
 
@@ -326,15 +325,13 @@ fill, so any density fill over the area of the block is left to the chip.
 
 Antenna diodes are inserted at two points. At global route, the repair
 runs with a 30% margin on the ratio in up to five rounds, followed by an
-incremental route, when the first route leaves at most 10 gcells over
-capacity. After detailed routing, up to three more rounds insert diodes where
-the routed wires break the rule, and each round routes the changed nets
-again. The final layout of trial 12 holds 2,788 diodes
-(``sky130_fd_sc_hd__diode_2``), 2,657 of them from the repair at global
-route. Detailed routing left 79 nets over the ratio, and its three rounds of
-diodes took them to none, which the sign-off antenna check confirms. Note
-that on a few nets of the history unit many diodes share one driver, and
-those nets miss the slew limit at sign-off.
+incremental route, when every route of the stage so far has left at most 10
+gcells over capacity. After detailed routing, up to three more rounds insert
+diodes where the routed wires break the rule, and each round routes the
+changed nets again. The final layout of trial 15 holds 1,721 diodes
+(``sky130_fd_sc_hd__diode_2``), 1,650 of them from the repair at global
+route. Detailed routing left 63 nets over the ratio, and two rounds of
+diodes took them to none, which the sign-off antenna check confirms.
 
 Scan and test
 -------------

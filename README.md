@@ -141,7 +141,11 @@ route stages beside it.
 | `make signoff` | everything from a clean checkout, the project's own checks (with `-k`), then `signoff run`; fails if any of them failed |
 
 Builds go to build/, which is best made a link to a scratch folder. Nothing
-under build/ is committed.
+under build/ is committed. Every target that follows `gds` merges the GDS
+again and copies it over the final one (the flow's `check-klayout`
+prerequisite is always out of date), so run the own checks and
+`signoff run` one after the other, as `make signoff` does, never side by
+side.
 
 ## Tools
 
