@@ -77,6 +77,9 @@ place 15               00fce72   placement     -0.861     -7.055     --      -- 
 cts 15                 00fce72   clock tree    +0.076     0          +0.054  --        --     --              trial_15.rst
 grt 15                 00fce72   global route  -0.050     -0.050     +0.039  4         --     --              trial_15.rst
 grt 15g (failed)       see rec.  global route  --         --         --      2         --     --              trial_15.rst
+route 15               00fce72   detail route  --         --         --      --        0      --              trial_15.rst
+final 15               00fce72   sign-off      -0.170     -0.932     +0.063  --        0      927,160         trial_15.rst
+eco 15 (stopped)       see rec.  routed ECO    --         --         --      --        1,014  --              trial_15.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -101,4 +104,5 @@ flow/eco.tcl, which keeps each form's settings. Grt 15's overflow is that
 of the route after the diodes (every earlier route of the stage had none);
 grt 15g ran trial 15's clock-tree database with ``CPMD_GRT_REPAIR = 1`` and
 stopped in repair_timing, its overflow that of the route after the gap
-buffers.
+buffers. Final 15's figures are sign-off's (area: cell_area_um2); eco 15's
+DRC figure is the router's count when the round was stopped.

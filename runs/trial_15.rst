@@ -185,8 +185,10 @@ pending row; electrical failed on slew at the slow and typical corners and
 on the pending row for capacitance, since nothing failed under it any
 more; and record failed on two figures, since runs/signoff.csv still held
 trial 12's (wire length 4,702,200 against 4,975,300 um, excepted endpoints
-600 against 601). The pending rows and runs/signoff.csv now hold trial
-15's figures.
+600 against 601). With the pending rows and runs/signoff.csv holding trial
+15's figures (commit 9624294), the same run on the same database read
+SIGNOFF OPEN in 2,138 s: 28 groups pass, and slack and electrical are open
+on their pending rows, with the figures above.
 
 Eco 15: a repair round on final 15
 ----------------------------------

@@ -20,11 +20,9 @@ south-west corner).
 **The block is not signed off.** Trial 15 (runs/trial_15.rst; the flow of
 commit 00fce72 from the floorplan on, on the synthesized netlist of the RTL
 freeze) is routed to GDS with no router violation and no antenna violation.
-`signoff run signoff/cpmd.toml` on it passed 27 groups; setup at the slow
-corner is open on its pending row; electrical failed on slew and on the
-pending row for capacitance, which no longer fails and is now removed; and
-record failed, since runs/signoff.csv held trial 12's figures (it now holds
-trial 15's). Its figures are in the table below. The open items are setup at the slow corner
+`signoff run signoff/cpmd.toml` on it at commit 9624294 (2,138 s) reads
+SIGNOFF OPEN: 28 groups pass, and slack and electrical are open on the rows
+of signoff/pending. Its figures are in the table below. The open items are setup at the slow corner
 (-0.170 ns on 13 endpoints) and slew (255 pins over 0.5 ns at the slow
 corner, one at the typical corner); the project's own clock check misses
 insertion by 11 ps and skew at the slow corner. Against trial 12, the
@@ -38,9 +36,12 @@ reason from a report, a review or a failing test.
 ## Targets
 
 Figures name the run (see runs/runs.rst) and the commit they come from.
-"Final 15" is trial 15's final database, from the flow of commit 00fce72;
-its sign-off run took 2,344 s at that commit, whose pending list still held
-the capacitance row.
+"Final 15" is trial 15's final database, from the flow of commit 00fce72.
+Its first sign-off run, at that commit (2,344 s), read SIGNOFF FAIL on two
+stale records alone: the pending row for capacitance, under which nothing
+failed any more, and runs/signoff.csv, which held trial 12's figures. The
+run at commit 9624294, with both brought up to date, read SIGNOFF OPEN with
+the same figures.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -118,9 +119,9 @@ ones, runs `signoff` on the lock, the design, the bench, coverage and
 mutants, runs the bench at 64 lanes and the four-state simulation after
 reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
-placed database. A run from a fresh clone with an empty HOME took 1,928 s
-(32 minutes) at commit 61f29fb, on a machine that was running two global
-route stages beside it.
+placed database. A run from a fresh clone with an empty HOME took 2,188 s
+(36 minutes) at commit 00fce72, on a machine that was running a sign-off
+run beside it.
 
 | command | what it does |
 |---|---|
