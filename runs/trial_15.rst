@@ -190,6 +190,15 @@ trial 12's (wire length 4,702,200 against 4,975,300 um, excepted endpoints
 SIGNOFF OPEN in 2,138 s: 28 groups pass, and slack and electrical are open
 on their pending rows, with the figures above.
 
+Hand-off views
+--------------
+
+``make check-views`` wrote the views from final 15 and read each back
+(GDS, LEF, netlist, Liberty and SPEF at the three corners, SDC of both
+modes): every check passed, in 616 s. The Liberty models' slowest
+clock-to-output is 5.113 ns at the slow corner, 2.810 ns typical and
+1.859 ns fast.
+
 Eco 15: a repair round on final 15
 ----------------------------------
 

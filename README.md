@@ -73,8 +73,8 @@ routing, the ``core_clk`` and ``pclk`` trees (built whole by
 flow/clock_trunk.tcl, clock-pin slew within 150 ps at the typical corner),
 hold in both modes at every corner, antennas, capacitance, the supply feed
 at the strap ends with its IR check, and the sign-off groups listed as
-passing in runs/trial_15.rst. The hand-off views and their read-back checks
-were last run on trial 12's final database (runs/trial_12.rst).
+passing in runs/trial_15.rst, and the hand-off views with their read-back
+checks (`make check-views` on final 15 passed every check in 616 s).
 
 Open, each with its row in signoff/pending where sign-off judges it:
 
