@@ -635,24 +635,27 @@ arrive early are delayed by chains of ``clkbuf_2`` ahead of their inputs,
 until every branch is within 0.2 ns of the latest.
 
 The budget at the slow corner, with the 5% late derate, stands beside the
-latest path of the final layout of trial 12 (extracted parasitics). That
-sink, a register of the ACS, lies below the east half of the trunk, and
-three balancing buffers on its path had been set from placement estimates.
-Routing then moved the channel's branch 0.3 ns earlier and the east half
-later, so the insertion misses its limit by the balancing it carries.
+latest path of the final layout of trial 15 (the flow's extracted
+parasitics). That sink, a register of the ACS, hangs on a trunk hub of the
+west half, and four balancing buffers on its path (1.00 ns) had been set
+from placement estimates, where the tree's insertion was 3.447 ns and its
+skew 0.253 ns. On the final layout the latest sink arrives at 3.511 ns and
+the earliest, a register of the channel, at 2.809 ns (3.194 ns for the
+earliest at the tree stage), so the insertion misses its limit by 11 ps,
+with the balancing that it carries, and the skew by 0.102 ns.
 
 ==============================  ========  ============================
 part                            budget    latest path, final (ns)
 ==============================  ========  ============================
 pin, ``buf_2`` model            0.25      0.22
-root                            0.30      0.26
-trunk hubs, three levels        1.30      1.15
+root                            0.30      0.25
+trunk hubs, three levels        1.30      0.94
 channel riser (channel only)    --        not on the latest path
-balancing chains                --        0.80
-tap                             0.55      0.41
-gate or branch buffer           0.50      0.42
-leaf                            0.30      0.36
-total                           3.20      3.62
+balancing chains                --        1.00
+tap                             0.55      0.36
+gate or branch buffer           0.50      0.41
+leaf                            0.30      0.33
+total                           3.20      3.51
 ==============================  ========  ============================
 
 The trunk's stage length follows from the delay of one stage driving a
