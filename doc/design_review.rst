@@ -286,3 +286,69 @@ SR8    low       The setup margin's relation to the uncertainty,  The 0.2 ns mar
                                                                   placement, so they follow the moved flops.
                                                                   Paths into the macros remain estimates.
 =====  ========  ===============================================  ===============================================  ==============================================
+
+Snapshot registers in the ACS's area
+------------------------------------
+
+One reviewer who had no part in the change read the statement of work, the
+plan and a short description of it (the snapshot registers and their
+multiplexer joining the ACS's area for global placement, trial 15) and no
+code. Each finding has its response and the run that covers it.
+
+=====  ========  ===============================================  ===============================================  ===============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ===============================================
+AR1    high      The snapshot registers' clock gate may stay in   No change. The tree builder puts a copy of each  flow/check_clock_tree.py on final 15 over all
+                 the channel, so that their gated clock crosses   clock gate at the taps of its registers (SR1),   7,306 sinks (the slow-corner insertion and skew
+                 the lower macro row and breaks the insertion     so the snapshot registers' copies stand in the   misses are listed in the README) and sign-off
+                 and skew limits, and the gate's enable crosses   south band. The enable crosses the row as one    setup at the slow corner, with no clock gate
+                 the row uncounted.                               net and is among the 177 counted.                among the 13 failing endpoints. The original
+                                                                                                                   gate's SCE pin is among the slew misses (0.514
+                                                                                                                   ns).
+AR2    high      The change gives no routing figure, though the   No change. Global route reports the overflow of  Grt 15: no gcell over on the first route and
+                 earlier failure was overflow in the gaps, and    every route of the stage. No routing guide       after the repairs, 4 after the diodes, all in
+                 the word may take the west strip beside the      steers the word, and no per-gap track use is     the ACS's area; route 15 with no violation;
+                 clock trunk.                                     reported.                                        sign-off routing and drc. Crosstalk on the
+                                                                                                                   trunk is not analysed, since the flow has no
+                                                                                                                   noise analysis.
+AR3    medium    The word's route is nearer 2 mm than 1 mm, and   No change. Each is one register-to-macro path    The snapshot macro's inputs at +3.018 ns at the
+                 a select register in the channel would cross     within the 12.8 ns cycle, with the macro's       slow corner (a session on final 15 with the
+                 the row twice in one cycle against a             typical view derated (SR4).                      final stage's slow SPEF). Sign-off's slew
+                 typical-only macro model.                                                                         report names no snapshot macro pin, but one
+                                                                                                                   gate of its wrapper (u_snapshot_ram _4_, 0.509
+                                                                                                                   ns).
+AR4    medium    About 8,000 um2 of snapshot logic in the ACS's   The flow sizes the ACS's area from its cells,    The fill table of the specification (33% at
+                 area lengthens the recursion paths and adds      so it grew with them: 13,253 cells and a box     placement) and the congestion picture of grt
+                 local nets in the block's densest routing.       645.84 um wide on trial 15, against 12,841       15. 38 of the 60 slew nets of final 15 lie in
+                                                                  cells and 606.74 um. No region of its own was    or beside the ACS's area, two of them snapshot
+                                                                  given to the snapshot logic.                     register inputs, and 11 of the 13 failing setup
+                                                                                                                   endpoints are registers of one ACS state.
+                                                                                                                   Whether the snapshot cells cost those paths is
+                                                                                                                   not shown, since trial 14 did not reach
+                                                                                                                   sign-off.
+AR5    medium    A stage added to the load enable or select       No change. The change moves cells only. The RTL  The bench compares every snapshot and quality
+                 would capture metrics of two steps or write the  and its load schedule are those of the RTL       word that a case gives with the model (sign-off
+                 macro a cycle early.                             freeze.                                          bench, final 15's RTL), at 32 lanes in sign-off
+                                                                                                                   and 64 lanes in CI, and sign-off gatesim runs
+                                                                                                                   the final netlist.
+AR6    low       The short paths from the metric registers to     No change. Hold is repaired at global route      Sign-off hold at the fast corner passes at
+                 the snapshot registers may need many hold        with a 0.05 ns margin.                           +0.063 ns. The hold buffers in the ACS's area
+                 buffers at the fast corner.                                                                       were not counted.
+AR7    low       Chains assigned before placement would run from  No change. flow/scan_stitch.tcl stitches the     The crossing count of 177 is read from the
+                 the channel to the south band and back.          chains by location after global placement, in    placed database after stitching; the scan shift
+                                                                  eight chains of 919 to 920 flops.                simulation passed through all eight chains of
+                                                                                                                   final 15.
+AR8    low       Repair buffers may land in the column gaps that  No change. The gaps hold no rows (1,220 row      flow/check_floorplan.py on place 15 and
+                 the macro pins, the trunk and the straps need.   segments cleared at the floorplan), so no cell   sign-off placement on final 15.
+                                                                  can be placed there.
+AR9    low       The select and write enable may be unknown       No change. The record sequence is reset by the   The four-state simulation after reset (make
+                 after reset, and a reset during the eight        core reset, and the specification's section on   reset-x, in CI).
+                 writes leaves a partial snapshot that APB can    snapshots states what a reset during a write
+                 read.                                            leaves.
+AR10   low       The plan's tables do not place the snapshot      The specification's floorplan section now        The count of 177 is measured on the placed
+                 register, its gate or the new region, and the    places the snapshot registers and multiplexer    database, not derived, and the floorplan log of
+                 figure of 177 assumes no other reader of the     in the ACS's area. The multiplexer's cells are   trial 15 (172 multiplexer cells).
+                 240 bits in the channel.                         every history-unit gate that the 240 bits reach
+                                                                  before a register or macro pin (SR5). No
+                                                                  crossing table per gap is given.
+=====  ========  ===============================================  ===============================================  ===============================================

@@ -22,13 +22,14 @@ commit 00fce72 from the floorplan on, on the synthesized netlist of the RTL
 freeze) is routed to GDS with no router violation and no antenna violation.
 `signoff run signoff/cpmd.toml` on it at commit 9624294 (2,138 s) reads
 SIGNOFF OPEN: 28 groups pass, and slack and electrical are open on the rows
-of signoff/pending. Its figures are in the table below. The open items are setup at the slow corner
-(-0.170 ns on 13 endpoints) and slew (255 pins over 0.5 ns at the slow
-corner, one at the typical corner); the project's own clock check misses
-insertion by 11 ps and skew at the slow corner. Against trial 12, the
-block's earlier state, trial 15 closes capacitance, cuts the slew misses
-from 684 pins (worst 1.599 ns) to 255 (worst 0.797 ns) and insertion from
-3.626 to 3.511 ns, with setup 10 ps worse (-0.160 ns on one endpoint).
+of signoff/pending. Its figures are in the table below. The open items are
+setup at the slow corner (-0.170 ns on 13 endpoints) and slew (255 pins over
+0.5 ns at the slow corner, one at the typical corner); the project's own
+clock check misses insertion by 11 ps and skew at the slow corner. Against
+trial 12, the block's earlier state, trial 15 closes capacitance, cuts the
+slew misses from 684 pins (worst 1.599 ns) to 255 (worst 0.797 ns) and
+insertion from 3.626 to 3.511 ns, with setup 10 ps worse (-0.160 ns on one
+endpoint).
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test.
