@@ -5,8 +5,9 @@ Trial 14 took the snapshot multiplexer out of the channel, which halved the
 nets that cross the lower macro row, but its global placement diverged and
 its global route then overflowed in correlator 0's area. This trial places
 the snapshot registers and their multiplexer in the ACS's area and takes the
-block through global route; a second work tree judged the buffers at the
-gaps (``CPMD_GRT_REPAIR = 1``) from the same clock-tree database.
+block to sign-off; a second work tree judged the buffers at the gaps
+(``CPMD_GRT_REPAIR = 1``) from the same clock-tree database, and a third a
+repair round on the final database.
 
 Changes (commit 00fce72)
 ------------------------

@@ -100,7 +100,8 @@ Open, each with its row in signoff/pending where sign-off judges it:
   the trees built to the budget (trial 8's three trees: 5.554, 4.659 and
   5.029 ns; trial 12: 3.626 ns and 0.666 ns). The trunk spans 3.5 mm from
   the pin at the south-west corner to the far end of the south band, and
-  the tap, gate and leaf stages take about 1.4 ns below it. The balancing
+  on the latest path balancing chains take 1.00 ns and the tap, gate and
+  leaf stages 1.10 ns below it (specification, section Clock trees). The balancing
   is set from placement estimates (skew 0.253 ns at the tree stage); on
   the final layout the channel's branch reads 2.809 to 3.174 ns (3.123 to
   3.407 ns at global route) and the ACS's leaves up to 3.511 ns.
