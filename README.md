@@ -121,9 +121,9 @@ ones, runs `signoff` on the lock, the design, the bench, coverage and
 mutants, runs the bench at 64 lanes and the four-state simulation after
 reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
-placed database. A run from a fresh clone with an empty HOME took 2,188 s
-(36 minutes) at commit 00fce72, on a machine that was running a sign-off
-run beside it.
+placed database. A run from a fresh clone with an empty HOME took 1,991 s
+(33 minutes) at commit 026203f (and 2,188 s at 00fce72, beside a sign-off
+run).
 
 | command | what it does |
 |---|---|
