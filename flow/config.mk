@@ -256,6 +256,10 @@ export CPMD_ECO_RCX_slow = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.
 export CPMD_ECO_RCX_fast = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export CPMD_ECO_CUT_OHMS = mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38
 export CPMD_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
+# Nets that the round's detailed route takes again: changed (the nets whose
+# pins changed or moved) or all (every wire dropped, each net routed on its
+# guides; flow/eco.tcl gives eco 15's reasons)
+export CPMD_ECO_REROUTE = changed
 
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and
@@ -288,7 +292,7 @@ route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_
 final_inputs = $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/unique_names.tcl
 final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS \
 	CPMD_ECO_SLEW_MARGIN CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_THREADS \
-	CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast CPMD_ECO_CUT_OHMS CPMD_ECO_ADJUSTMENT NUM_CORES
+	CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast CPMD_ECO_CUT_OHMS CPMD_ECO_ADJUSTMENT CPMD_ECO_REROUTE NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)

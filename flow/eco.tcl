@@ -18,10 +18,13 @@ set block [ord::get_db_block]
 foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS
               CPMD_ECO_ANTENNAS CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_SLEW_MARGIN
               CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_THREADS CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast
-              CPMD_ECO_CUT_OHMS} {
+              CPMD_ECO_CUT_OHMS CPMD_ECO_REROUTE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
+}
+if {$::env(CPMD_ECO_REROUTE) ni {changed all}} {
+  utl::error FLW 939 "Routed ECO: CPMD_ECO_REROUTE is $::env(CPMD_ECO_REROUTE), not changed or all."
 }
 foreach corner {slow fast} {
   if {![file readable $::env(CPMD_ECO_RCX_$corner)]} {
@@ -329,6 +332,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   cpmd_eco_note $report "round $round: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 
+  # Drop every wire, where CPMD_ECO_REROUTE is all
+  # Eco 15's detailed route kept the wires of the nets that the round had
+  # not changed, and stalled at 983 violations: 482 of them were spacing
+  # between shapes of one clock trunk net on met3, where the wide wires of
+  # its non-default rule jog between neighbouring tracks (the detailed route
+  # stage had passed them, and so had sign-off's drc), and 406 were shorts
+  # on met1 and met2 between kept and rerouted wires in the ACS's area. With
+  # every wire dropped, each net is routed again on its own guides (the
+  # global route's for every net that the round did not change), as in the
+  # detailed route stage.
+  if {$::env(CPMD_ECO_REROUTE) eq "all"} {
+    set dropped 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+      }
+    }
+    cpmd_eco_note $report "round $round: every wire dropped ($dropped nets), the whole block routed again"
+  }
+
   # Route the changed nets
   global_route -end_incremental -allow_congestion
   # Full global route for the guides, where CPMD_ECO_GLOBAL_ROUTE is full
@@ -336,29 +364,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
   }
 
-  # Probe: the guides of the rerouted nets against their pins' bounding
-  # boxes, then stop (CPMD_ECO_PROBE = 1, for trials on a scratch copy)
-  if {[info exists ::env(CPMD_ECO_PROBE)] && $::env(CPMD_ECO_PROBE)} {
-    set dbu [$block getDbUnitsPerMicron]
-    set total 0.0
-    set bound 0.0
-    set long 0
-    foreach net [dict values $nets] {
-      set length 0
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        incr length [expr {max([$box dx], [$box dy])}]
-      }
-      set box [$net getTermBBox]
-      set hpwl [expr {[$box dx] + [$box dy]}]
-      set total [expr {$total + double($length) / $dbu}]
-      set bound [expr {$bound + double($hpwl) / $dbu}]
-      if {$length > 3 * $hpwl + 200 * $dbu} {
-        incr long
-      }
+  # The guides of the changed nets against their pins' bounding boxes; with
+  # CPMD_ECO_PROBE = 1 (for trials on a scratch copy) the stage stops here
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0.0
+  set bound 0.0
+  set long 0
+  foreach net [dict values $nets] {
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy])}]
     }
-    cpmd_eco_note $report [format "probe: %d nets, guides %.0f um, pin boxes %.0f um, %d nets over 3x plus 200 um" \
-      [dict size $nets] $total $bound $long]
+    set box [$net getTermBBox]
+    set hpwl [expr {[$box dx] + [$box dy]}]
+    set total [expr {$total + double($length) / $dbu}]
+    set bound [expr {$bound + double($hpwl) / $dbu}]
+    if {$length > 3 * $hpwl + 200 * $dbu} {
+      incr long
+    }
+  }
+  cpmd_eco_note $report [format "round %d: guides of the %d changed nets %.0f um, their pin boxes %.0f um, %d nets over 3x plus 200 um" \
+    $round [dict size $nets] $total $bound $long]
+  if {[info exists ::env(CPMD_ECO_PROBE)] && $::env(CPMD_ECO_PROBE)} {
     exit 0
   }
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
