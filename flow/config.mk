@@ -260,6 +260,15 @@ export CPMD_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
 # pins changed or moved) or all (every wire dropped, each net routed on its
 # guides; flow/eco.tcl gives eco 15's reasons)
 export CPMD_ECO_REROUTE = changed
+# Guides of the round's nets: incremental (the changed nets alone) or full
+# (every net routed globally again); flow/eco.tcl gives eco 16's reasons
+export CPMD_ECO_GLOBAL_ROUTE = incremental
+export CPMD_ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
+# Clock nets on met3 and met4, as in the global route stage
+export CPMD_ECO_CLOCK_LAYERS = met3-met4
+# Slow-corner window for the core_clk sinks, in ns (flow/clock_rebalance.tcl),
+# or none
+export CPMD_ECO_CLOCK_WINDOW = none
 
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and
@@ -289,10 +298,11 @@ grt_settings = SKIP_ANTENNA_REPAIR SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS CPM
 route_inputs = $(POST_GLOBAL_ROUTE_TCL) $(PRE_DETAIL_ROUTE_TCL)
 route_settings = DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT SKIP_ANTENNA_REPAIR_POST_DRT NUM_CORES \
 	CPMD_ROUTE_THREADS
-final_inputs = $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/unique_names.tcl
+final_inputs = $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/unique_names.tcl $(FLOW_DIR)/clock_rebalance.tcl
 final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS \
 	CPMD_ECO_SLEW_MARGIN CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_THREADS \
-	CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast CPMD_ECO_CUT_OHMS CPMD_ECO_ADJUSTMENT CPMD_ECO_REROUTE NUM_CORES
+	CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast CPMD_ECO_CUT_OHMS CPMD_ECO_ADJUSTMENT CPMD_ECO_REROUTE \
+	CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)

@@ -18,13 +18,21 @@ set block [ord::get_db_block]
 foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS
               CPMD_ECO_ANTENNAS CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_SLEW_MARGIN
               CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_THREADS CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast
-              CPMD_ECO_CUT_OHMS CPMD_ECO_REROUTE} {
+              CPMD_ECO_CUT_OHMS CPMD_ECO_REROUTE CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS
+              CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
 }
 if {$::env(CPMD_ECO_REROUTE) ni {changed all}} {
   utl::error FLW 939 "Routed ECO: CPMD_ECO_REROUTE is $::env(CPMD_ECO_REROUTE), not changed or all."
+}
+if {$::env(CPMD_ECO_GLOBAL_ROUTE) ni {incremental full}} {
+  utl::error FLW 941 "Routed ECO: CPMD_ECO_GLOBAL_ROUTE is $::env(CPMD_ECO_GLOBAL_ROUTE), not incremental or full."
+}
+if {$::env(CPMD_ECO_CLOCK_WINDOW) ne "none" && ([llength $::env(CPMD_ECO_CLOCK_WINDOW)] != 2
+    || $::env(CPMD_ECO_REROUTE) ne "all")} {
+  utl::error FLW 943 "Routed ECO: CPMD_ECO_CLOCK_WINDOW is none, or two times with CPMD_ECO_REROUTE = all."
 }
 foreach corner {slow fast} {
   if {![file readable $::env(CPMD_ECO_RCX_$corner)]} {
@@ -160,7 +168,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Take out the fillers and open the routes for incremental repair
   # The final stage sets no routing layers, and both routers would
   # otherwise take met5, which holds the power straps.
-  set_routing_layers -clock $::env(CPMD_ECO_LAYERS)
+  set_routing_layers -clock $::env(CPMD_ECO_CLOCK_LAYERS)
   set_routing_layers -signal $::env(CPMD_ECO_LAYERS)
   # The global router's layer adjustments, as at global route
   # (CPMD_ECO_ADJUSTMENT: layer and share pairs), where given
@@ -179,6 +187,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::cpmd_eco_spef($corner)
+  }
+
+  # Balance the clock tree again on the routed parasitics, where
+  # CPMD_ECO_CLOCK_WINDOW gives the window (flow/clock_rebalance.tcl)
+  if {$::env(CPMD_ECO_CLOCK_WINDOW) ne "none"} {
+    source [file join $::cpmd_eco_dir clock_rebalance.tcl]
+    lassign [cpmd_clock_rebalance {*}$::env(CPMD_ECO_CLOCK_WINDOW) 0.18 sky130_fd_sc_hd__clkbuf_2 $report] \
+      out in
+    cpmd_eco_note $report "round $round: clock rebalance took $out balancing buffers out and put $in in"
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::cpmd_eco_spef($corner)
+    }
   }
 
   if {$timing} {
@@ -360,8 +381,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Route the changed nets
   global_route -end_incremental -allow_congestion
   # Full global route for the guides, where CPMD_ECO_GLOBAL_ROUTE is full
-  if {[info exists ::env(CPMD_ECO_GLOBAL_ROUTE)] && $::env(CPMD_ECO_GLOBAL_ROUTE) eq "full"} {
-    global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  # The incremental route of eco 16's first form gave 80 of the 536 changed
+  # nets guides over three times their pin box and 200 um (234,641 um of
+  # guides for 68,725 um of pin boxes), since every kept route held its
+  # share of the gcells round them. A full route places every net again,
+  # with the global route stage's arguments and adjustments.
+  if {$::env(CPMD_ECO_GLOBAL_ROUTE) eq "full"} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
+      {*}$::env(CPMD_ECO_GLOBAL_ROUTE_ARGS)
   }
 
   # The guides of the changed nets against their pins' bounding boxes; with
