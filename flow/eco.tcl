@@ -19,20 +19,36 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
               CPMD_ECO_ANTENNAS CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_SLEW_MARGIN
               CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_THREADS CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast
               CPMD_ECO_CUT_OHMS CPMD_ECO_REROUTE CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS
-              CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW} {
+              CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
 }
-if {$::env(CPMD_ECO_REROUTE) ni {changed all}} {
-  utl::error FLW 939 "Routed ECO: CPMD_ECO_REROUTE is $::env(CPMD_ECO_REROUTE), not changed or all."
+# Settings per round
+# CPMD_ECO_REROUTE, CPMD_ECO_GLOBAL_ROUTE, CPMD_ECO_CLOCK_WINDOW,
+# CPMD_ECO_SLEW_MARGIN and CPMD_ECO_SETUP_MARGIN hold one value for each
+# round, separated by commas; a round past the last value takes the last.
+proc cpmd_eco_setting {name round} {
+  set values [split $::env($name) ,]
+  return [string trim [lindex $values [expr {min($round, [llength $values]) - 1}]]]
 }
-if {$::env(CPMD_ECO_GLOBAL_ROUTE) ni {incremental full}} {
-  utl::error FLW 941 "Routed ECO: CPMD_ECO_GLOBAL_ROUTE is $::env(CPMD_ECO_GLOBAL_ROUTE), not incremental or full."
-}
-if {$::env(CPMD_ECO_CLOCK_WINDOW) ne "none" && ([llength $::env(CPMD_ECO_CLOCK_WINDOW)] != 2
-    || $::env(CPMD_ECO_REROUTE) ne "all")} {
-  utl::error FLW 943 "Routed ECO: CPMD_ECO_CLOCK_WINDOW is none, or two times with CPMD_ECO_REROUTE = all."
+for {set round 1} {$round <= max(1, $::env(CPMD_ECO_ROUNDS))} {incr round} {
+  set reroute [cpmd_eco_setting CPMD_ECO_REROUTE $round]
+  set window [cpmd_eco_setting CPMD_ECO_CLOCK_WINDOW $round]
+  if {$reroute ni {changed all}} {
+    utl::error FLW 939 "Routed ECO: CPMD_ECO_REROUTE of round $round is $reroute, not changed or all."
+  }
+  if {[cpmd_eco_setting CPMD_ECO_GLOBAL_ROUTE $round] ni {incremental full}} {
+    utl::error FLW 941 "Routed ECO: CPMD_ECO_GLOBAL_ROUTE of round $round is not incremental or full."
+  }
+  if {$window ne "none" && ([llength $window] != 2 || $reroute ne "all")} {
+    utl::error FLW 943 "Routed ECO: CPMD_ECO_CLOCK_WINDOW of round $round is none, or two times with CPMD_ECO_REROUTE all."
+  }
+  foreach name {CPMD_ECO_SLEW_MARGIN CPMD_ECO_SETUP_MARGIN} {
+    if {![string is double -strict [cpmd_eco_setting $name $round]]} {
+      utl::error FLW 944 "Routed ECO: $name of round $round is not a number."
+    }
+  }
 }
 foreach corner {slow fast} {
   if {![file readable $::env(CPMD_ECO_RCX_$corner)]} {
@@ -191,9 +207,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Balance the clock tree again on the routed parasitics, where
   # CPMD_ECO_CLOCK_WINDOW gives the window (flow/clock_rebalance.tcl)
-  if {$::env(CPMD_ECO_CLOCK_WINDOW) ne "none"} {
+  set window [cpmd_eco_setting CPMD_ECO_CLOCK_WINDOW $round]
+  if {$window ne "none"} {
     source [file join $::cpmd_eco_dir clock_rebalance.tcl]
-    lassign [cpmd_clock_rebalance {*}$::env(CPMD_ECO_CLOCK_WINDOW) 0.18 sky130_fd_sc_hd__clkbuf_2 $report] \
+    lassign [cpmd_clock_rebalance {*}$window 0.18 sky130_fd_sc_hd__clkbuf_2 $report] \
       out in
     cpmd_eco_note $report "round $round: clock rebalance took $out balancing buffers out and put $in in"
     estimate_parasitics -placement
@@ -217,7 +234,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # CPMD_ECO_REPAIR_DESIGN = 0 only the drivers over their capacitance
     # limit get a buffer, at the driver's pin, that takes all their loads.
     if {$::env(CPMD_ECO_REPAIR_DESIGN)} {
-      repair_design -slew_margin $::env(CPMD_ECO_SLEW_MARGIN) -cap_margin $::env(CPMD_ECO_CAP_MARGIN) \
+      repair_design -slew_margin [cpmd_eco_setting CPMD_ECO_SLEW_MARGIN $round] -cap_margin $::env(CPMD_ECO_CAP_MARGIN) \
         -verbose
     } else {
       sta::redirect_string_begin
@@ -247,6 +264,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       cpmd_eco_note $report "round $round: [llength $drivers] drivers over their capacitance limit, $buffered buffers"
     }
+    # Output ports over the slew limit
+    # repair_design leaves the nets of output ports alone: on final 16 the
+    # scan outputs 0, 1 and 4 ran 1.3 to 1.5 mm from a buf_16 to their pins
+    # (0.63 to 0.76 ns). Each gets a buffer halfway between its driver and
+    # its pin.
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set ports {}
+    foreach line [split $text \n] {
+      set name [lindex $line 0]
+      if {[string match *VIOLATED* $line] && [string first / $name] < 0 && [get_ports -quiet $name] ne ""
+          && $name ni $ports} {
+        lappend ports $name
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name $ports {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set net [$bterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_box [[$driver getInst] getBBox]
+      set x0 [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+      set y0 [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+      set box [$bterm getBBox]
+      set x [expr {(($x0 + ([$box xMin] + [$box xMax]) / 2.0) / 2.0) / $dbu}]
+      set y [expr {(($y0 + ([$box yMin] + [$box yMax]) / 2.0) / 2.0) / $dbu}]
+      insert_buffer -buffer_cell $::env(CPMD_ECO_PORT_BUFFER) -net [sta::find_net [$net getName]] \
+        -location [list $x $y] -buffer_name eco_port_buffer -net_name eco_port_net
+    }
+    cpmd_eco_note $report "round $round: [llength $ports] output ports over the slew limit, each with a buffer halfway"
     cpmd_eco_limits $report "round $round, after the slew and capacitance repair, estimated"
 
     # Setup by sizing alone, bounded, and only where CPMD_ECO_SETUP_PASSES
@@ -256,7 +310,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # every pin (RSZ-0074, GRT-0703). A larger cell in place keeps each
     # net's pins.
     if {$::env(CPMD_ECO_SETUP_PASSES) > 0 && [catch {repair_timing -setup -sequence sizeup \
-          -setup_margin $::env(CPMD_ECO_SETUP_MARGIN) -repair_tns $::env(CPMD_ECO_SETUP_TNS) \
+          -setup_margin [cpmd_eco_setting CPMD_ECO_SETUP_MARGIN $round] -repair_tns $::env(CPMD_ECO_SETUP_TNS) \
           -max_passes $::env(CPMD_ECO_SETUP_PASSES) -verbose} message]} {
       cpmd_eco_note $report "round $round: setup repair stopped: $message"
       utl::warn FLW 933 "Routed ECO: setup repair stopped: $message"
@@ -363,7 +417,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # every wire dropped, each net is routed again on its own guides (the
   # global route's for every net that the round did not change), as in the
   # detailed route stage.
-  if {$::env(CPMD_ECO_REROUTE) eq "all"} {
+  if {[cpmd_eco_setting CPMD_ECO_REROUTE $round] eq "all"} {
     set dropped 0
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -376,6 +430,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
     }
     cpmd_eco_note $report "round $round: every wire dropped ($dropped nets), the whole block routed again"
+  } else {
+    # The nets of a non-default rule (the clock trunk) are routed again too:
+    # read back from the database, the jogs of their wide wires were 482 of
+    # eco 15's violations, which no iteration cleared, although the route
+    # that drew them had passed them.
+    set dropped 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    cpmd_eco_note $report "round $round: $dropped nets of a non-default rule routed again"
   }
 
   # Route the changed nets
@@ -386,7 +453,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # guides for 68,725 um of pin boxes), since every kept route held its
   # share of the gcells round them. A full route places every net again,
   # with the global route stage's arguments and adjustments.
-  if {$::env(CPMD_ECO_GLOBAL_ROUTE) eq "full"} {
+  if {[cpmd_eco_setting CPMD_ECO_GLOBAL_ROUTE $round] eq "full"} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
       {*}$::env(CPMD_ECO_GLOBAL_ROUTE_ARGS)
   }
