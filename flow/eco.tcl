@@ -19,7 +19,8 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
               CPMD_ECO_ANTENNAS CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_SLEW_MARGIN
               CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_THREADS CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast
               CPMD_ECO_CUT_OHMS CPMD_ECO_REROUTE CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS
-              CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER} {
+              CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER
+              CPMD_ECO_SLEW_BUFFER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
@@ -301,6 +302,56 @@ for {set round 1} {$round <= $rounds} {incr round} {
         -location [list $x $y] -buffer_name eco_port_buffer -net_name eco_port_net
     }
     cpmd_eco_note $report "round $round: [llength $ports] output ports over the slew limit, each with a buffer halfway"
+
+    # Nets still over the slew limit on their extracted wires
+    # repair_design judges its fixes on estimated trees, and a net whose
+    # route runs two to four times its pin box reads within the limit there:
+    # on final 16, 91 pins stayed over after it, most on such nets in the
+    # ACS's area, many driven by registers at their largest size. Each such
+    # net gets a buffer (CPMD_ECO_SLEW_BUFFER) at its driver that takes all
+    # its loads, and both halves are routed again.
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set slew_nets [dict create]
+    foreach line [split $text \n] {
+      set name [lindex $line 0]
+      if {![string match *VIOLATED* $line] || [string first / $name] < 0} {
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      # The clock tree stays as built
+      set driver [$net getFirstOutput]
+      set on_clock [expr {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]}]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {!$on_clock} {
+        dict set slew_nets [$net getName] $net
+      }
+    }
+    set buffered 0
+    foreach net [dict values $slew_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set box [[$driver getInst] getBBox]
+      insert_buffer -buffer_cell $::env(CPMD_ECO_SLEW_BUFFER) -net [sta::find_net [$net getName]] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_slew_buffer -net_name eco_slew_net
+      incr buffered
+    }
+    cpmd_eco_note $report "round $round: $buffered nets still over the slew limit, each with a buffer at its driver"
     cpmd_eco_limits $report "round $round, after the slew and capacitance repair, estimated"
 
     # Setup by sizing alone, bounded, and only where CPMD_ECO_SETUP_PASSES
