@@ -27,8 +27,10 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
 }
 # Settings per round
 # CPMD_ECO_REROUTE, CPMD_ECO_GLOBAL_ROUTE, CPMD_ECO_CLOCK_WINDOW,
-# CPMD_ECO_SLEW_MARGIN and CPMD_ECO_SETUP_MARGIN hold one value for each
+# CPMD_ECO_SLEW_MARGIN, CPMD_ECO_CAP_MARGIN, CPMD_ECO_SETUP_MARGIN,
+# CPMD_ECO_PORT_BUFFER and CPMD_ECO_SLEW_BUFFER hold one value for each
 # round, separated by commas; a round past the last value takes the last.
+# A buffer setting of none leaves its step out.
 proc cpmd_eco_setting {name round} {
   set values [split $::env($name) ,]
   return [string trim [lindex $values [expr {min($round, [llength $values]) - 1}]]]
@@ -45,7 +47,7 @@ for {set round 1} {$round <= max(1, $::env(CPMD_ECO_ROUNDS))} {incr round} {
   if {$window ne "none" && ([llength $window] != 2 || $reroute ne "all")} {
     utl::error FLW 943 "Routed ECO: CPMD_ECO_CLOCK_WINDOW of round $round is none, or two times with CPMD_ECO_REROUTE all."
   }
-  foreach name {CPMD_ECO_SLEW_MARGIN CPMD_ECO_SETUP_MARGIN} {
+  foreach name {CPMD_ECO_SLEW_MARGIN CPMD_ECO_CAP_MARGIN CPMD_ECO_SETUP_MARGIN} {
     if {![string is double -strict [cpmd_eco_setting $name $round]]} {
       utl::error FLW 944 "Routed ECO: $name of round $round is not a number."
     }
@@ -235,7 +237,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # CPMD_ECO_REPAIR_DESIGN = 0 only the drivers over their capacitance
     # limit get a buffer, at the driver's pin, that takes all their loads.
     if {$::env(CPMD_ECO_REPAIR_DESIGN)} {
-      repair_design -slew_margin [cpmd_eco_setting CPMD_ECO_SLEW_MARGIN $round] -cap_margin $::env(CPMD_ECO_CAP_MARGIN) \
+      repair_design -slew_margin [cpmd_eco_setting CPMD_ECO_SLEW_MARGIN $round] -cap_margin [cpmd_eco_setting CPMD_ECO_CAP_MARGIN $round] \
         -verbose
     } else {
       sta::redirect_string_begin
@@ -270,38 +272,41 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # scan outputs 0, 1 and 4 ran 1.3 to 1.5 mm from a buf_16 to their pins
     # (0.63 to 0.76 ns). Each gets a buffer halfway between its driver and
     # its pin.
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 4
-    set text [sta::redirect_string_end]
-    set ports {}
-    foreach line [split $text \n] {
-      set name [lindex $line 0]
-      if {[string match *VIOLATED* $line] && [string first / $name] < 0 && [get_ports -quiet $name] ne ""
-          && $name ni $ports} {
-        lappend ports $name
+    set port_buffer [cpmd_eco_setting CPMD_ECO_PORT_BUFFER $round]
+    if {$port_buffer ne "none"} {
+      sta::redirect_string_begin
+      report_check_types -max_slew -violators -digits 4
+      set text [sta::redirect_string_end]
+      set ports {}
+      foreach line [split $text \n] {
+        set name [lindex $line 0]
+        if {[string match *VIOLATED* $line] && [string first / $name] < 0 && [get_ports -quiet $name] ne ""
+            && $name ni $ports} {
+          lappend ports $name
+        }
       }
+      set dbu [$block getDbUnitsPerMicron]
+      foreach name $ports {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+          continue
+        }
+        set net [$bterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set driver_box [[$driver getInst] getBBox]
+        set x0 [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+        set y0 [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+        set box [$bterm getBBox]
+        set x [expr {(($x0 + ([$box xMin] + [$box xMax]) / 2.0) / 2.0) / $dbu}]
+        set y [expr {(($y0 + ([$box yMin] + [$box yMax]) / 2.0) / 2.0) / $dbu}]
+        insert_buffer -buffer_cell $port_buffer -net [sta::find_net [$net getName]] \
+          -location [list $x $y] -buffer_name eco_port_buffer -net_name eco_port_net
+      }
+      cpmd_eco_note $report "round $round: [llength $ports] output ports over the slew limit, each with a buffer halfway"
     }
-    set dbu [$block getDbUnitsPerMicron]
-    foreach name $ports {
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
-        continue
-      }
-      set net [$bterm getNet]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set driver_box [[$driver getInst] getBBox]
-      set x0 [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
-      set y0 [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
-      set box [$bterm getBBox]
-      set x [expr {(($x0 + ([$box xMin] + [$box xMax]) / 2.0) / 2.0) / $dbu}]
-      set y [expr {(($y0 + ([$box yMin] + [$box yMax]) / 2.0) / 2.0) / $dbu}]
-      insert_buffer -buffer_cell $::env(CPMD_ECO_PORT_BUFFER) -net [sta::find_net [$net getName]] \
-        -location [list $x $y] -buffer_name eco_port_buffer -net_name eco_port_net
-    }
-    cpmd_eco_note $report "round $round: [llength $ports] output ports over the slew limit, each with a buffer halfway"
 
     # Nets still over the slew limit on their extracted wires
     # repair_design judges its fixes on estimated trees, and a net whose
@@ -310,48 +315,52 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # ACS's area, many driven by registers at their largest size. Each such
     # net gets a buffer (CPMD_ECO_SLEW_BUFFER) at its driver that takes all
     # its loads, and both halves are routed again.
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 4
-    set text [sta::redirect_string_end]
-    set slew_nets [dict create]
-    foreach line [split $text \n] {
-      set name [lindex $line 0]
-      if {![string match *VIOLATED* $line] || [string first / $name] < 0} {
-        continue
-      }
-      set pin [sta::find_pin $name]
-      if {$pin eq "NULL" || $pin eq ""} {
-        continue
-      }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
-        continue
-      }
-      # The clock tree stays as built
-      set driver [$net getFirstOutput]
-      set on_clock [expr {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]}]
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-          set on_clock 1
+    set slew_buffer [cpmd_eco_setting CPMD_ECO_SLEW_BUFFER $round]
+    if {$slew_buffer ne "none"} {
+      set dbu [$block getDbUnitsPerMicron]
+      sta::redirect_string_begin
+      report_check_types -max_slew -violators -digits 4
+      set text [sta::redirect_string_end]
+      set slew_nets [dict create]
+      foreach line [split $text \n] {
+        set name [lindex $line 0]
+        if {![string match *VIOLATED* $line] || [string first / $name] < 0} {
+          continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+          continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        # The clock tree stays as built
+        set driver [$net getFirstOutput]
+        set on_clock [expr {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]}]
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set on_clock 1
+          }
+        }
+        if {!$on_clock} {
+          dict set slew_nets [$net getName] $net
         }
       }
-      if {!$on_clock} {
-        dict set slew_nets [$net getName] $net
+      set buffered 0
+      foreach net [dict values $slew_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set box [[$driver getInst] getBBox]
+        insert_buffer -buffer_cell $slew_buffer -net [sta::find_net [$net getName]] \
+          -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+          -buffer_name eco_slew_buffer -net_name eco_slew_net
+        incr buffered
       }
+      cpmd_eco_note $report "round $round: $buffered nets still over the slew limit, each with a buffer at its driver"
     }
-    set buffered 0
-    foreach net [dict values $slew_nets] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set box [[$driver getInst] getBBox]
-      insert_buffer -buffer_cell $::env(CPMD_ECO_SLEW_BUFFER) -net [sta::find_net [$net getName]] \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name eco_slew_buffer -net_name eco_slew_net
-      incr buffered
-    }
-    cpmd_eco_note $report "round $round: $buffered nets still over the slew limit, each with a buffer at its driver"
     cpmd_eco_limits $report "round $round, after the slew and capacitance repair, estimated"
 
     # Setup by sizing alone, bounded, and only where CPMD_ECO_SETUP_PASSES
