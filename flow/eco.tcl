@@ -41,8 +41,8 @@ for {set round 1} {$round <= max(1, $::env(CPMD_ECO_ROUNDS))} {incr round} {
   if {$reroute ni {changed all}} {
     utl::error FLW 939 "Routed ECO: CPMD_ECO_REROUTE of round $round is $reroute, not changed or all."
   }
-  if {[cpmd_eco_setting CPMD_ECO_GLOBAL_ROUTE $round] ni {incremental full}} {
-    utl::error FLW 941 "Routed ECO: CPMD_ECO_GLOBAL_ROUTE of round $round is not incremental or full."
+  if {[cpmd_eco_setting CPMD_ECO_GLOBAL_ROUTE $round] ni {incremental full box}} {
+    utl::error FLW 941 "Routed ECO: CPMD_ECO_GLOBAL_ROUTE of round $round is not incremental, full or box."
   }
   if {$window ne "none" && ([llength $window] != 2 || $reroute ne "all")} {
     utl::error FLW 943 "Routed ECO: CPMD_ECO_CLOCK_WINDOW of round $round is none, or two times with CPMD_ECO_REROUTE all."
@@ -507,6 +507,78 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Route the changed nets
   global_route -end_incremental -allow_congestion
+
+  # Box guides for detoured nets, where CPMD_ECO_GLOBAL_ROUTE is box
+  # With the kept wires in place the global router counts them against
+  # its capacity: eco 16e's full route saw 40% less met1 than eco 16b's,
+  # overflowed, and dropped one trunk net's rule after another in a loop.
+  # The incremental route gave eco 16a's changed nets detours of three
+  # times their pin box. Here every changed net whose incremental guides run
+  # over twice its pin box and 100 um gets, on met1 to met4, one guide over
+  # its pin box widened by a gcell on each side, and the detailed router
+  # finds its way inside.
+  if {[cpmd_eco_setting CPMD_ECO_GLOBAL_ROUTE $round] eq "box"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block getGCellGrid]
+    set xs [lsort -integer [$grid getGridX]]
+    set ys [lsort -integer [$grid getGridY]]
+    set die [$block getDieArea]
+    set boxed 0
+    foreach net [dict values $nets] {
+      set length 0
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy])}]
+      }
+      set box [$net getTermBBox]
+      set hpwl [expr {[$box dx] + [$box dy]}]
+      if {$length <= 2 * $hpwl + 100 * $dbu} {
+        continue
+      }
+      # Widen the pin box to the gcell lines one gcell beyond it
+      set x0 [$die xMin]
+      set x1 [$die xMax]
+      set y0 [$die yMin]
+      set y1 [$die yMax]
+      for {set i 0} {$i < [llength $xs]} {incr i} {
+        if {[lindex $xs $i] > [$box xMin]} {
+          set x0 [lindex $xs [expr {max(0, $i - 2)}]]
+          break
+        }
+      }
+      for {set i [expr {[llength $xs] - 1}]} {$i >= 0} {incr i -1} {
+        if {[lindex $xs $i] < [$box xMax]} {
+          set x1 [lindex $xs [expr {min([llength $xs] - 1, $i + 2)}]]
+          break
+        }
+      }
+      for {set i 0} {$i < [llength $ys]} {incr i} {
+        if {[lindex $ys $i] > [$box yMin]} {
+          set y0 [lindex $ys [expr {max(0, $i - 2)}]]
+          break
+        }
+      }
+      for {set i [expr {[llength $ys] - 1}]} {$i >= 0} {incr i -1} {
+        if {[lindex $ys $i] < [$box yMax]} {
+          set y1 [lindex $ys [expr {min([llength $ys] - 1, $i + 2)}]]
+          break
+        }
+      }
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      # A wire guide on each layer and a via guide between neighbours, as
+      # the global router writes them (li1 to met1 for the cells' pins)
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      set tech [ord::get_db_tech]
+      foreach {lower upper} {met1 met1 met2 met2 met3 met3 met4 met4 li1 met1 met1 met2 met2 met3 met3 met4} {
+        odb::dbGuide_create $net [$tech findLayer $lower] [$tech findLayer $upper] $rect 0
+      }
+      incr boxed
+    }
+    cpmd_eco_note $report "round $round: $boxed changed nets with detoured guides given box guides"
+  }
   # Full global route for the guides, where CPMD_ECO_GLOBAL_ROUTE is full
   # The incremental route of eco 16's first form gave 80 of the 536 changed
   # nets guides over three times their pin box and 200 um (234,641 um of
