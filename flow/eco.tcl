@@ -20,7 +20,7 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
               CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_THREADS CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast
               CPMD_ECO_CUT_OHMS CPMD_ECO_REROUTE CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS
               CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER
-              CPMD_ECO_SLEW_BUFFER} {
+              CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
@@ -28,7 +28,7 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
 # Settings per round
 # CPMD_ECO_REROUTE, CPMD_ECO_GLOBAL_ROUTE, CPMD_ECO_CLOCK_WINDOW,
 # CPMD_ECO_SLEW_MARGIN, CPMD_ECO_CAP_MARGIN, CPMD_ECO_SETUP_MARGIN,
-# CPMD_ECO_PORT_BUFFER and CPMD_ECO_SLEW_BUFFER hold one value for each
+# CPMD_ECO_PORT_BUFFER, CPMD_ECO_SLEW_BUFFER and CPMD_ECO_DROP_NETS hold one value for each
 # round, separated by commas; a round past the last value takes the last.
 # A buffer setting of none leaves its step out.
 proc cpmd_eco_setting {name round} {
@@ -178,7 +178,8 @@ set_thread_count $::env(CPMD_ECO_THREADS)
 
 for {set round 1} {$round <= $rounds} {incr round} {
   set timing [expr {[tcl::mathfunc::min {*}$slacks] < 0.0 || $limits > 0}]
-  if {!$timing && $antennas == 0} {
+  set named [cpmd_eco_setting CPMD_ECO_DROP_NETS $round]
+  if {!$timing && $antennas == 0 && $named eq "none"} {
     cpmd_eco_note $report "round $round: no negative slack, no pin over a limit and no antenna violation, nothing changed"
     break
   }
@@ -467,6 +468,32 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   cpmd_eco_note $report "round $round: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 
+  # Nets named for the round (CPMD_ECO_DROP_NETS, separated by spaces)
+  # Eco 16f gave box guides to u_survivor/net61023, whose pins lie on both
+  # sides of an SRAM, and the router drew it across the SRAM's obstruction
+  # (16 shorts that no iteration cleared); the next round routes such a net
+  # again on the global router's guides.
+  if {$named ne "none"} {
+    foreach name $named {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 954 "Routed ECO: round $round names net $name, which the design does not have."
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set nets $name $net
+      # Connecting its driver again marks the net for the incremental
+      # global route, which the round opened
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        $driver disconnect
+        $driver connect $net
+      }
+    }
+    cpmd_eco_note $report "round $round: [llength $named] named nets routed again"
+  }
+
   # Drop every wire, where CPMD_ECO_REROUTE is all
   # Eco 15's detailed route kept the wires of the nets that the round had
   # not changed, and stalled at 983 violations: 482 of them were spacing
@@ -523,7 +550,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set xs [lsort -integer [$grid getGridX]]
     set ys [lsort -integer [$grid getGridY]]
     set die [$block getDieArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+      }
+    }
     set boxed 0
+    set kept 0
     foreach net [dict values $nets] {
       set length 0
       foreach guide [$net getGuides] {
@@ -564,6 +598,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
           break
         }
       }
+      # A box over a macro lets the router draw the net across the macro's
+      # obstruction (eco 16f: u_survivor/net61023, pins on both sides of an
+      # SRAM, 16 shorts): such a net keeps the global router's guides
+      set over_macro 0
+      foreach inst $macros {
+        set macro_box [$inst getBBox]
+        if {$x0 < [$macro_box xMax] && $x1 > [$macro_box xMin] && $y0 < [$macro_box yMax]
+            && $y1 > [$macro_box yMin]} {
+          set over_macro 1
+          break
+        }
+      }
+      if {$over_macro} {
+        incr kept
+        continue
+      }
       foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
       }
@@ -577,7 +627,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       incr boxed
     }
-    cpmd_eco_note $report "round $round: $boxed changed nets with detoured guides given box guides"
+    cpmd_eco_note $report "round $round: $boxed changed nets with detoured guides given box guides, $kept over a macro kept theirs"
   }
   # Full global route for the guides, where CPMD_ECO_GLOBAL_ROUTE is full
   # The incremental route of eco 16's first form gave 80 of the 536 changed
