@@ -632,30 +632,38 @@ its buffer and a leaf. The four inverters bring the clock to the taps
 upright. The SRAM clock pins hang on their branch buffer with no leaf level,
 which makes theirs the shortest branch of the tree. Taps and branches that
 arrive early are delayed by chains of ``clkbuf_2`` ahead of their inputs,
-until every branch is within 0.2 ns of the latest.
+until every branch is within 0.2 ns of the latest. That balancing is set
+from placement estimates. The routed ECO sets it again on the routed
+wires: with its extraction (the kit's maximum rules), it takes one
+``clkbuf_2`` out of the chain ahead of a tap or branch while the latest
+sink is above 3.38 ns and the sinks below that point stay at or above
+2.88 ns, and puts one in ahead of the earliest sinks' highest tap, branch,
+gate or leaf while they are below 2.88 ns (flow/clock_rebalance.tcl). On
+trial 15's layout it took 28 buffers out, one ahead of each of 28 taps of
+the ACS and lane areas (0.20 to 0.33 ns each), and put none in.
 
 The budget at the slow corner, with the 5% late derate, stands beside the
-latest path of the final layout of trial 15 (the flow's extracted
-parasitics). That sink, a register of the ACS, hangs on a trunk hub of the
-west half, and four balancing buffers on its path (1.00 ns) had been set
-from placement estimates, where the tree's insertion was 3.447 ns and its
-skew 0.253 ns. On the final layout the latest sink arrives at 3.511 ns and
-the earliest, a register of the channel, at 2.809 ns (3.194 ns for the
-earliest at the tree stage), so the insertion misses its limit by 11 ps,
-with the balancing that it carries, and the skew by 0.102 ns.
+latest path of final 16 (the flow's extracted parasitics), a lane register
+on a trunk hub of the west half. On trial 15's final layout the latest sink
+arrived at 3.511 ns and the earliest at 2.809 ns, so insertion missed its
+limit by 11 ps and skew by 0.102 ns; after the rebalance and the reroute of
+the ECO, the latest arrives at 3.293 ns and the earliest, a register of the
+history unit in the channel, at 2.789 ns (skew 0.504 ns). The latest path
+still carries five balancing buffers (1.00 ns), which the routed wires did
+not make late enough to take out.
 
 ==============================  ========  ============================
-part                            budget    latest path, final (ns)
+part                            budget    latest path, final 16 (ns)
 ==============================  ========  ============================
 pin, ``buf_2`` model            0.25      0.22
 root                            0.30      0.25
-trunk hubs, three levels        1.30      0.94
+trunk hubs, three levels        1.30      0.86
 channel riser (channel only)    --        not on the latest path
 balancing chains                --        1.00
-tap                             0.55      0.36
-gate or branch buffer           0.50      0.41
-leaf                            0.30      0.33
-total                           3.20      3.51
+tap                             0.55      0.33
+gate or branch buffer           0.50      0.35
+leaf                            0.30      0.28
+total                           3.20      3.29
 ==============================  ========  ============================
 
 The trunk's stage length follows from the delay of one stage driving a

@@ -212,41 +212,39 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
 # flow/eco.tcl writes the slacks and the worst paths; the stock metrics
 # report would time the design once more at each stage.
 export SKIP_REPORT_METRICS = 1
-# No round: trial 12's routed database has one setup endpoint at -0.160 ns,
-# 684 pins over the slew limit and one over the capacitance limit at the
-# slow corner, and each of the four forms of the round below made setup
-# worse, since every net that it routes again, and the router's moves of
-# their neighbours, find detours round the SRAM row (runs/eco_12.rst).
-# The stage extracts and reports as sign-off does. The settings below are
-# those of the last form (eco 12d), for CPMD_ECO_ROUNDS = 1.
-export CPMD_ECO_ROUNDS = 0
+# One round (eco 16b, runs/eco_16.rst), which made final 16 from trial 15's
+# routed database: the core_clk tree balanced again on the round's
+# extraction, repair_design with a 10% slew margin, sizing for setup with a
+# 0.1 ns margin, hold where negative, then a full global route and a
+# detailed route of every net. Trial 12's four forms of a round rerouted
+# the changed nets alone on incremental guides, which sent them on detours
+# round the SRAM row and made setup worse each time (runs/eco_12.rst);
+# eco 15's route of the changed nets alone stalled at 983 violations
+# (runs/trial_15.rst). Each setting below that is a comma list gives one
+# value a round; a later round takes the last value.
+export CPMD_ECO_ROUNDS = 1
 # Rounds of diodes and routes after the round's detailed route, as in the
 # detailed route stage
 export CPMD_ECO_ANTENNAS = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
-# Hold is repaired only where it is negative: each new cell's nets are
-# routed again (see CPMD_ECO_REPAIR_DESIGN)
+# Hold is repaired only where it is negative
 export CPMD_ECO_HOLD_MARGIN = 0
 export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
-# No margin: with the margins of the repair at global route (20%), the
-# round changed 1,228 cells and routed 3,426 nets again, and the incremental
-# global route sent 112 of them on detours of up to 4 mm (a 163 um net in
-# an ACS unit took 3,005 um), which left -2.831 ns of setup and 1,428 pins
-# over the slew limit (runs/eco_12.rst). Without margin, 77 cells change
-# and 184 nets are routed again.
-export CPMD_ECO_SLEW_MARGIN = 0
+# A 10% slew margin: with every net routed again, the repair judges the
+# nets that it does not change on final 15's routes. Trial 12's round with
+# the 20% margins of the repair at global route changed 1,228 cells, and its
+# incremental guides sent 112 nets on detours of up to 4 mm (eco 12b).
+export CPMD_ECO_SLEW_MARGIN = 10
 export CPMD_ECO_CAP_MARGIN = 0
-# Without margins the round still left -0.566 ns of setup, -0.066 ns of
-# hold and 266 pins over the slew limit, as its 184 nets found detours too
-# (eco 12c). So repair_design is left out (CPMD_ECO_REPAIR_DESIGN = 0): a
-# driver over its capacitance limit gets a buffer at its pin, setup is
-# repaired by sizing with a margin, and the slew misses stay.
-export CPMD_ECO_REPAIR_DESIGN = 0
+export CPMD_ECO_REPAIR_DESIGN = 1
+# A driver over its capacitance limit gets this buffer at its pin where
+# CPMD_ECO_REPAIR_DESIGN is 0
 export CPMD_ECO_CAP_BUFFER = sky130_fd_sc_hd__buf_4
-# The buffer halfway along an output port's net that is over the slew limit
-export CPMD_ECO_PORT_BUFFER = sky130_fd_sc_hd__buf_16
+# The buffer halfway along an output port's net that is over the slew
+# limit, or none
+export CPMD_ECO_PORT_BUFFER = none
 # The buffer at the driver of a net that repair_design leaves over the slew
-# limit
-export CPMD_ECO_SLEW_BUFFER = sky130_fd_sc_hd__buf_8
+# limit, or none
+export CPMD_ECO_SLEW_BUFFER = none
 export CPMD_ECO_SETUP_MARGIN = 0.1
 # The global router's layer adjustments of the global route stage
 export CPMD_ECO_ADJUSTMENT = $(CPMD_GRT_ADJUSTMENT)
@@ -262,20 +260,24 @@ export CPMD_ECO_RCX_fast = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.
 export CPMD_ECO_CUT_OHMS = mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38
 export CPMD_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
 # Nets that the round's detailed route takes again: changed (the nets whose
-# pins changed or moved) or all (every wire dropped, each net routed on its
-# guides; flow/eco.tcl gives eco 15's reasons)
-export CPMD_ECO_REROUTE = changed
-# Guides of the round's nets: incremental (the changed nets alone) or full
-# (every net routed globally again); flow/eco.tcl gives eco 16's reasons
-export CPMD_ECO_GLOBAL_ROUTE = incremental
+# pins changed or moved, and the clock trunk's) or all (every wire dropped,
+# each net routed on its guides; flow/eco.tcl gives eco 15's reasons)
+export CPMD_ECO_REROUTE = all
+# Guides of the round's nets: incremental (the changed nets alone), full
+# (every net routed globally again, only with every wire dropped: the kept
+# wires take capacity, eco 16e) or box (incremental, with a box guide for a
+# changed net that the incremental route sends on a detour)
+export CPMD_ECO_GLOBAL_ROUTE = full
 export CPMD_ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 # Clock nets on met3 and met4, as in the global route stage
 export CPMD_ECO_CLOCK_LAYERS = met3-met4
 # Nets that a round routes again by name, separated by spaces, or none
 export CPMD_ECO_DROP_NETS = none
 # Slow-corner window for the core_clk sinks, in ns (flow/clock_rebalance.tcl),
-# or none
-export CPMD_ECO_CLOCK_WINDOW = none
+# or none. Final 15's sinks read 2.949 to 3.636 ns with the round's
+# extraction; the window takes the latest in by 0.26 ns and leaves 0.5 ns
+# for the spread, against the 0.6 ns skew limit.
+export CPMD_ECO_CLOCK_WINDOW = 2.88 3.38
 
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and

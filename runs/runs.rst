@@ -80,6 +80,11 @@ grt 15g (failed)       see rec.  global route  --         --         --      2  
 route 15               00fce72   detail route  --         --         --      --        0      --              trial_15.rst
 final 15               00fce72   sign-off      -0.170     -0.932     +0.063  --        0      927,160         trial_15.rst
 eco 15 (stopped)       see rec.  routed ECO    --         --         --      --        1,014  --              trial_15.rst
+eco 16a (stopped)      72e8b5f   routed ECO    --         --         --      --        --     --              eco_16.rst
+final 16 (eco 16b)     a3737be   sign-off      -0.077     -0.425     +0.036  0         0      929,369         eco_16.rst
+eco 16c, 16d (stopped) see rec.  routed ECO    --         --         --      --        --     --              eco_16.rst
+eco 16e (stopped)      9c8e65c   routed ECO    --         --         --      looped    --     --              eco_16.rst
+eco 16f (stopped)      9b7d992   routed ECO    --         --         --      --        16     --              eco_16.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -105,4 +110,10 @@ of the route after the diodes (every earlier route of the stage had none);
 grt 15g ran trial 15's clock-tree database with ``CPMD_GRT_REPAIR = 1`` and
 stopped in repair_timing, its overflow that of the route after the gap
 buffers. Final 15's figures are sign-off's (area: cell_area_um2); eco 15's
-DRC figure is the router's count when the round was stopped.
+DRC figure is the router's count when the round was stopped. The eco 16
+rows are rounds of flow/eco.tcl (runs/eco_16.rst): eco 16a and 16b on
+trial 15's routed database, with the settings of the commit named on the
+make command line; final 16's figures are sign-off's (area:
+cell_area_um2), its overflow that of the round's full global route. The
+later forms ran one round on final 16's database; eco 16f's DRC figure is
+the router's count after its 24th iteration.
