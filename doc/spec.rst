@@ -650,7 +650,8 @@ limit by 11 ps and skew by 0.102 ns; after the rebalance and the reroute of
 the ECO, the latest arrives at 3.293 ns and the earliest, a register of the
 history unit in the channel, at 2.789 ns (skew 0.504 ns). The latest path
 still carries five balancing buffers (1.00 ns), which the routed wires did
-not make late enough to take out.
+not make late enough to take out. The ECO's second round, which routes the
+clock trunk again, leaves the tree at 3.290 ns and 0.500 ns (final 16g).
 
 ==============================  ========  ============================
 part                            budget    latest path, final 16 (ns)

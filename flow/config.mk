@@ -212,45 +212,55 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
 # flow/eco.tcl writes the slacks and the worst paths; the stock metrics
 # report would time the design once more at each stage.
 export SKIP_REPORT_METRICS = 1
-# One round (eco 16b, runs/eco_16.rst), which made final 16 from trial 15's
-# routed database: the core_clk tree balanced again on the round's
-# extraction, repair_design with a 10% slew margin, sizing for setup with a
-# 0.1 ns margin, hold where negative, then a full global route and a
-# detailed route of every net. Trial 12's four forms of a round rerouted
-# the changed nets alone on incremental guides, which sent them on detours
-# round the SRAM row and made setup worse each time (runs/eco_12.rst);
-# eco 15's route of the changed nets alone stalled at 983 violations
-# (runs/trial_15.rst). Each setting below that is a comma list gives one
+# Two rounds (runs/eco_16.rst). The first (eco 16b) made final 16 from
+# trial 15's routed database: the core_clk tree balanced again on the
+# round's extraction, repair_design with a 10% slew margin, sizing for
+# setup with a 0.1 ns margin, hold where negative, then a full global route
+# and a detailed route of every net. The second (eco 16g) made final 16g
+# from final 16: repair_design with 5% slew and 10% capacitance margins, a
+# buffer halfway along each output port over the slew limit and one at the
+# driver of each net still over it, sizing with a 0.05 ns margin, and a
+# route of the changed nets and the clock trunk alone, with box guides for
+# the changed nets that the incremental global route sends on detours.
+# Trial 12's four forms of a round rerouted the changed nets alone on
+# incremental guides, which sent them on detours round the SRAM row and made
+# setup worse each time (runs/eco_12.rst); eco 15's route of the changed
+# nets alone stalled at 983 violations (runs/trial_15.rst). Each setting below that is a comma list gives one
 # value a round; a later round takes the last value.
-export CPMD_ECO_ROUNDS = 1
+export CPMD_ECO_ROUNDS = 2
 # Rounds of diodes and routes after the round's detailed route, as in the
 # detailed route stage
 export CPMD_ECO_ANTENNAS = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
 # Hold is repaired only where it is negative
 export CPMD_ECO_HOLD_MARGIN = 0
 export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
-# A 10% slew margin: with every net routed again, the repair judges the
-# nets that it does not change on final 15's routes. Trial 12's round with
-# the 20% margins of the repair at global route changed 1,228 cells, and its
-# incremental guides sent 112 nets on detours of up to 4 mm (eco 12b).
-export CPMD_ECO_SLEW_MARGIN = 10
-export CPMD_ECO_CAP_MARGIN = 0
+# A 10% slew margin in the first round: with every net routed again, the
+# repair judges the nets that it does not change on final 15's routes.
+# Trial 12's round with the 20% margins of the repair at global route
+# changed 1,228 cells, and its incremental guides sent 112 nets on detours
+# of up to 4 mm (eco 12b). The second keeps every other route and takes 5%.
+# The capacitance margin of 10% in the second round covers the difference
+# between the round's extraction and sign-off's, which read an SRAM output
+# of final 16 at 28.52 fF against its limit of 27.56 fF.
+export CPMD_ECO_SLEW_MARGIN = 10,5
+export CPMD_ECO_CAP_MARGIN = 0,10
 export CPMD_ECO_REPAIR_DESIGN = 1
 # A driver over its capacitance limit gets this buffer at its pin where
 # CPMD_ECO_REPAIR_DESIGN is 0
 export CPMD_ECO_CAP_BUFFER = sky130_fd_sc_hd__buf_4
 # The buffer halfway along an output port's net that is over the slew
 # limit, or none
-export CPMD_ECO_PORT_BUFFER = none
+export CPMD_ECO_PORT_BUFFER = none,sky130_fd_sc_hd__buf_16
 # The buffer at the driver of a net that repair_design leaves over the slew
 # limit, or none
-export CPMD_ECO_SLEW_BUFFER = none
-export CPMD_ECO_SETUP_MARGIN = 0.1
+export CPMD_ECO_SLEW_BUFFER = none,sky130_fd_sc_hd__buf_8
+export CPMD_ECO_SETUP_MARGIN = 0.1,0.05
 # The global router's layer adjustments of the global route stage
 export CPMD_ECO_ADJUSTMENT = $(CPMD_GRT_ADJUSTMENT)
 export CPMD_ECO_SETUP_PASSES = 20
 export CPMD_ECO_SETUP_TNS = 100
-export CPMD_ECO_THREADS = $(CPMD_ROUTE_THREADS)
+# The second round ran at 8 threads beside a sign-off run
+export CPMD_ECO_THREADS = $(CPMD_ROUTE_THREADS),8
 export CPMD_ECO_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # Extraction per corner with the kit's rules: maximum at the slow corner,
 # minimum at the fast one, and the resistance per cut of the kit's nominal
@@ -262,12 +272,12 @@ export CPMD_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
 # Nets that the round's detailed route takes again: changed (the nets whose
 # pins changed or moved, and the clock trunk's) or all (every wire dropped,
 # each net routed on its guides; flow/eco.tcl gives eco 15's reasons)
-export CPMD_ECO_REROUTE = all
+export CPMD_ECO_REROUTE = all,changed
 # Guides of the round's nets: incremental (the changed nets alone), full
 # (every net routed globally again, only with every wire dropped: the kept
 # wires take capacity, eco 16e) or box (incremental, with a box guide for a
 # changed net that the incremental route sends on a detour)
-export CPMD_ECO_GLOBAL_ROUTE = full
+export CPMD_ECO_GLOBAL_ROUTE = full,box
 export CPMD_ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 # Clock nets on met3 and met4, as in the global route stage
 export CPMD_ECO_CLOCK_LAYERS = met3-met4
@@ -277,7 +287,7 @@ export CPMD_ECO_DROP_NETS = none
 # or none. Final 15's sinks read 2.949 to 3.636 ns with the round's
 # extraction; the window takes the latest in by 0.26 ns and leaves 0.5 ns
 # for the spread, against the 0.6 ns skew limit.
-export CPMD_ECO_CLOCK_WINDOW = 2.88 3.38
+export CPMD_ECO_CLOCK_WINDOW = 2.88 3.38,none
 
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and

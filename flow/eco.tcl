@@ -28,7 +28,8 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
 # Settings per round
 # CPMD_ECO_REROUTE, CPMD_ECO_GLOBAL_ROUTE, CPMD_ECO_CLOCK_WINDOW,
 # CPMD_ECO_SLEW_MARGIN, CPMD_ECO_CAP_MARGIN, CPMD_ECO_SETUP_MARGIN,
-# CPMD_ECO_PORT_BUFFER, CPMD_ECO_SLEW_BUFFER and CPMD_ECO_DROP_NETS hold one value for each
+# CPMD_ECO_PORT_BUFFER, CPMD_ECO_SLEW_BUFFER, CPMD_ECO_DROP_NETS and
+# CPMD_ECO_THREADS hold one value for each
 # round, separated by commas; a round past the last value takes the last.
 # A buffer setting of none leaves its step out.
 proc cpmd_eco_setting {name round} {
@@ -174,9 +175,9 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap
 report_check_types -max_slew -max_capacitance -violators -digits 3 \
   > $::env(REPORTS_DIR)/6_eco_limits_routed.rpt
 set antennas [cpmd_eco_antennas $report "routed"]
-set_thread_count $::env(CPMD_ECO_THREADS)
 
 for {set round 1} {$round <= $rounds} {incr round} {
+  set_thread_count [cpmd_eco_setting CPMD_ECO_THREADS $round]
   set timing [expr {[tcl::mathfunc::min {*}$slacks] < 0.0 || $limits > 0}]
   set named [cpmd_eco_setting CPMD_ECO_DROP_NETS $round]
   if {!$timing && $antennas == 0 && $named eq "none"} {

@@ -151,7 +151,43 @@ hold them as a later round of the same stage.
   obstruction. The run was stopped during the net's second route.
 - Eco 16g (commit 54aa595): as eco 16f, with a net whose box would lie
   over a macro keeping the global router's guides (72 boxed, 2 kept), at 8
-  threads.
+  threads beside final 16's sign-off run. Its result is final 16g, below.
+
+Eco 16g: the second round
+-------------------------
+
+repair_design (5% slew and 10% capacitance margins) and the buffers
+left 5 pins over the slew limit on the estimates: three scan outputs got a
+buffer halfway to their pins and 23 nets a buffer at their driver. Sizing
+read +0.100 ns of setup on the estimates; 87 cells changed and 205 nets
+lost their wires, with the 352 nets of a non-default rule. The detailed
+route went from 3,366 violations to none by its 17th iteration (3,657
+s at 8 threads); 10 nets broke an antenna rule, and one pass of diodes
+(837 s) left none. The round took 4,893 s.
+
+==========================================  ================  ================
+figure (round's extraction)                 final 16          final 16g
+==========================================  ================  ================
+setup, slow corner (WNS / TNS)              -0.077 / -0.425   -0.147 / -1.546
+hold, fast corner                           +0.036            +0.037
+pins over the slew limit (both corners)     203               14
+pins over the capacitance limit             0                 0
+antenna nets                                0                 0
+==========================================  ================  ================
+
+The setup misses are again the one ACS state's paths from
+``g_destination[12].u_state/k5`` to its metric registers, now 14 of them
+(-0.147 to -0.087 ns): the round's sizing read them met on its estimates,
+and their routed wires read 0.07 ns slower than final 16's. The 14 slew
+misses are two reset fan-out nets (``fanout_tree_rst_n_0_14142``, 0.649
+ns), one diode, one of the new slew buffers' outputs, six pins of two ACS
+nets (0.513 to 0.524 ns) and four pins of the clock trunk net
+``clock_trunk_1`` (0.507 to 0.516 ns), which the round leaves alone.
+
+flow/check_clock_tree.py on final 16g passed at every corner and mode:
+core_clk insertion 3.290 ns slow, 1.861 typical, 1.305 fast; skew 0.500,
+0.225 and 0.170 ns; pclk skew 0.008 ns slow. flow/scan_shift_sim.py
+shifted all eight chains of its netlist unchanged (501 s).
 
 Own checks on final 16
 ----------------------
@@ -170,10 +206,50 @@ that signoff/pending now holds) read SIGNOFF OPEN in about 2,600 s (drc
 2,598 s): 28 groups pass, and slack and electrical are open on their rows,
 with the figures above.
 
+Sign-off on final 16g
+---------------------
+
+``signoff run signoff/cpmd.toml -j 5`` on final 16g, from a work tree of
+commit 54aa595 with the pending rows and record figures that signoff/pending
+and runs/signoff.csv now hold, read SIGNOFF OPEN in about 2,390 s: 28
+groups pass, and slack and electrical are open on their rows. A second run
+beside it, with a row for the SRAM output's capacitance as well, was
+stopped once its electrical group had failed on that row: nothing fails
+under it any more.
+
+==========================================  ================  ================
+figure (sign-off)                           final 16          final 16g
+==========================================  ================  ================
+setup func, slow / typical / fast (ns)      -0.077 / +3.201   -0.147 / +3.201
+                                            / +4.192          / +4.192
+setup shift, slow / typical / fast (ns)     +12.693 /         +12.689 /
+                                            +15.884 /         +15.881 /
+                                            +17.203           +17.201
+hold func, slow / typical / fast (ns)       +0.318 / +0.113   +0.318 / +0.115
+                                            / +0.036          / +0.037
+hold shift, slow / typical / fast (ns)      +0.351 / +0.113   +0.349 / +0.115
+                                            / +0.036          / +0.037
+slew pins over, slow / typical / fast       203 / 4 / 0       14 / 0 / 0
+capacitance pins over (slow)                1                 0
+DRC, antennas                               0, 0              0, 0
+IR drop (VDD / VSS), power                  0.345% / 0.342%,  0.345% / 0.341%,
+                                            114.72 mW         114.70 mW
+wire length                                 4,693,259 um      4,680,540 um
+cell area                                   929,369 um2       930,178 um2
+clock pin slew, typical                     120.31 ps         120.25 ps
+==========================================  ================  ================
+
 Outcome
 -------
 
-Final 16 replaces final 15 as the block's state: setup at the slow corner
+Final 16g replaces final 16 as the block's state: slew at the slow corner
+from 203 to 14 pins and none at the typical corner, capacitance closed,
+with setup at the slow corner at -0.147 ns where final 16 read -0.077 ns.
+flow/config.mk holds both rounds, eco 16b's and eco 16g's, as one final
+stage; that stage has not been run whole from trial 15's route. Open:
+setup and slew at the slow corner.
+
+Final 16 had replaced final 15 as the block's state: setup at the slow corner
 from -0.170 to -0.077 ns, the project's clock check passed (insertion 3.293
 ns, skew 0.504 ns, against 3.511 and 0.702 ns), slew from 255 to 203 pins
 at the slow corner, with one SRAM output over its capacitance limit where

@@ -85,6 +85,7 @@ final 16 (eco 16b)     a3737be   sign-off      -0.077     -0.425     +0.036  0  
 eco 16c, 16d (stopped) see rec.  routed ECO    --         --         --      --        --     --              eco_16.rst
 eco 16e (stopped)      9c8e65c   routed ECO    --         --         --      looped    --     --              eco_16.rst
 eco 16f (stopped)      9b7d992   routed ECO    --         --         --      --        16     --              eco_16.rst
+final 16g (eco 16g)    54aa595   sign-off      -0.147     -1.546     +0.037  --        0      930,178         eco_16.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -116,4 +117,6 @@ trial 15's routed database, with the settings of the commit named on the
 make command line; final 16's figures are sign-off's (area:
 cell_area_um2), its overflow that of the round's full global route. The
 later forms ran one round on final 16's database; eco 16f's DRC figure is
-the router's count after its 24th iteration.
+the router's count after its 24th iteration. Final 16g's figures are
+sign-off's; it ran its round on final 16's database with the settings of
+the commit named on the make command line.

@@ -11,31 +11,33 @@ records. An APB slave on a 25 MHz clock gives control and readout.
 
 ![routed layout](doc/images/cpmd_routed.png)
 
-The picture is final 16, the routed block after one repair round on trial
-15's layout (met2 to met4 wires of the top level, drawn by
+The picture is final 16g, the routed block after two repair rounds on
+trial 15's layout (met2 to met4 wires of the top level, drawn by
 flow/layout_picture.py): SRAMs in two rows along the north
 edge, the channel between them, and the south band laid out by units
 (correlators at the sides, lanes round the ACS in the middle, APB at the
 south-west corner).
 
-**The block is not signed off.** Final 16 (runs/eco_16.rst) is trial 15's
+**The block is not signed off.** Final 16g (runs/eco_16.rst) is trial 15's
 routed layout (runs/trial_15.rst; the flow of commit 00fce72 from the
-floorplan on) taken through one round of the routed ECO, flow/eco.tcl, with
-the settings that flow/config.mk now holds: the core_clk tree balanced
-again on the round's extraction, repair of slew, setup and hold, a full
-global route and a detailed route of every net. It is routed to GDS with no
-router violation and no antenna violation. `signoff run signoff/cpmd.toml`
-on it, from a work tree of commit a3737be with the pending rows and record
-figures that this commit holds, reads SIGNOFF OPEN (about 2,600 s): 28
-groups pass, and slack and electrical are open on the rows of
-signoff/pending. The open items are
-setup at the slow corner (-0.077 ns on 10 endpoints of one ACS state),
-slew (203 pins over 0.5 ns at the slow corner, 4 at the typical corner) and
-one SRAM output over its capacitance limit. The project's own clock check
-now passes: core_clk insertion 3.293 ns and skew 0.504 ns at the slow
-corner. Against final 15, final 16 halves the setup miss, closes insertion
-and skew, and cuts the slew misses from 255 to 203 pins, and misses
-capacitance on one pin where final 15 had none.
+floorplan on) taken through two rounds of the routed ECO, flow/eco.tcl,
+with the settings that flow/config.mk now holds. The first (final 16)
+balanced the core_clk tree again on the round's extraction, repaired slew,
+setup and hold, and routed every net again; the second repaired slew and
+capacitance with buffers and sizing and routed the changed nets alone. It
+is routed to GDS with no router violation and no antenna violation.
+`signoff run signoff/cpmd.toml` on it, from a work tree of commit 54aa595
+with the pending rows and record figures that this commit holds, reads
+SIGNOFF OPEN (about 2,390 s): 28 groups pass, and slack and electrical are
+open on the rows of signoff/pending. The open items are setup at the slow
+corner (-0.147 ns on 14 endpoints of one ACS state) and slew (14 pins over
+0.5 ns at the slow corner, none at the typical corner). The project's own
+clock check passes: core_clk insertion 3.290 ns and skew 0.500 ns at the
+slow corner. Against final 15 (-0.170 ns on 13 endpoints, 255 slew pins,
+insertion 3.511 ns and skew 0.702 ns), final 16g closes insertion and skew
+and cuts the slew misses to 14 pins; final 16, after the first round alone,
+read -0.077 ns of setup with 203 slew pins and one SRAM output over its
+capacitance limit.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -43,75 +45,68 @@ reason from a report, a review or a failing test.
 ## Targets
 
 Figures name the run (see runs/runs.rst) and the commit they come from.
-"Final 16" is the database that eco 16b made from trial 15's routed layout
-with the flow of commit a3737be (runs/eco_16.rst); flow/config.mk holds the
-same round's settings. Its first sign-off run (2,303 s) read SIGNOFF FAIL
-on one SRAM output over its capacitance limit, which had no pending row;
-the second, with that row added, is "sign-off on final 16" below.
+"Final 16g" is the database that eco 16g made from final 16 with the flow of
+commit 54aa595, and final 16 the one that eco 16b made from trial 15's
+routed layout with the flow of commit a3737be (runs/eco_16.rst);
+flow/config.mk holds both rounds. "Sign-off on final 16g" is the run named
+above.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | sign-off bench on final 16, a3737be |
+| throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | sign-off bench on final 16g, 54aa595 |
 | decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | sign-off bench, 00fce72; model/check_model.py, 5f8177c |
-| core_clk setup, with OCV | 12.8 ns, 0.38 ns uncertainty | func: -0.077 ns at the slow corner on 10 of 16,095 endpoints (TNS -0.425 ns), missed; +3.201 ns typical, +4.192 ns fast. shift: +12.693 ns slow, +15.884 typical, +17.203 fast | sign-off on final 16, a3737be |
-| hold | 0.05 ns uncertainty | func: +0.318 ns slow, +0.113 typical, +0.036 fast; shift: +0.351 ns slow, +0.113 typical, +0.036 fast (scan inputs included) | sign-off on final 16, a3737be |
-| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | final, extracted: insertion 3.293 ns slow, 1.862 typical, 1.305 fast; skew 0.504 ns slow, 0.226 typical, 0.164 fast | flow/check_clock_tree.py on final 16, a3737be |
-| pclk | a tree with a buffer at the pin | `clkbuf_16` at the pin, four leaves: insertion 0.670 ns slow, skew 0.008 ns | flow/check_clock_tree.py on final 16, a3737be |
-| clock slew | 150 ps at the typical corner (sign-off), 0.5 ns on every tree pin | sign-off clocks group passes (worst 120.31 ps typical); tree pins at most 0.467 ns slow with the flow's SPEF, while sign-off's extraction reads one trunk net over 0.5 ns (on the slew row) | sign-off and flow/check_clock_tree.py on final 16, a3737be |
+| core_clk setup, with OCV | 12.8 ns, 0.38 ns uncertainty | func: -0.147 ns at the slow corner on 14 of 16,095 endpoints (TNS -1.546 ns), missed; +3.201 ns typical, +4.192 ns fast. shift: +12.689 ns slow, +15.881 typical, +17.201 fast | sign-off on final 16g, 54aa595 |
+| hold | 0.05 ns uncertainty | func: +0.318 ns slow, +0.115 typical, +0.037 fast; shift: +0.349 ns slow, +0.115 typical, +0.037 fast (scan inputs included) | sign-off on final 16g, 54aa595 |
+| core_clk insertion and skew | at most 3.5 ns and 0.6 ns | final, extracted: insertion 3.290 ns slow, 1.861 typical, 1.305 fast; skew 0.500 ns slow, 0.225 typical, 0.170 fast | flow/check_clock_tree.py on final 16g, 54aa595 |
+| pclk | a tree with a buffer at the pin | `clkbuf_16` at the pin, four leaves: insertion 0.670 ns slow, skew 0.008 ns | flow/check_clock_tree.py on final 16g, 54aa595 |
+| clock slew | 150 ps at the typical corner (sign-off), 0.5 ns on every tree pin | sign-off clocks group passes (worst 120.25 ps typical); tree pins at most 0.465 ns slow with the flow's SPEF, while sign-off's extraction reads four pins of one trunk net at 0.507 to 0.516 ns (on the slew row) | sign-off and flow/check_clock_tree.py on final 16g, 54aa595 |
 | global routing | no overflow | trial 15: no gcell over after the first route and the repair's routes, 4 gcells over by one track after the diodes; eco 16b's full global route: none over | grt 15, 00fce72; eco 16b, a3737be |
-| detailed routing, DRC | clean | router: 0 violations; sign-off drc, lvs and routing pass | final 16, a3737be |
-| antennas | kit rule | 0 nets (300 after eco 16b's detailed route, cleared by three passes of diodes; 2,245 diodes) | final 16, a3737be |
-| electrical | Liberty and SDC limits | slew: 203 pins over 0.5 ns at the slow corner (worst 0.905 ns), 4 typical (worst `scan_out[0]`, 0.528 ns), 0 fast, missed; capacitance: one SRAM output at the slow corner (28.52 fF against 27.56 fF), missed; port buffers pass | sign-off on final 16, a3737be |
-| port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; sign-off sdc and constrained pass | sign-off on final 16, a3737be |
+| detailed routing, DRC | clean | router: 0 violations; sign-off drc, lvs and routing pass | final 16g, 54aa595 |
+| antennas | kit rule | 0 nets (2,258 diodes; 300 nets after eco 16b's route and 10 after eco 16g's, each cleared by diodes) | final 16g, 54aa595 |
+| electrical | Liberty and SDC limits | slew: 14 pins over 0.5 ns at the slow corner (worst 0.649 ns), 0 typical, 0 fast, missed; capacitance: none over; port buffers pass | sign-off on final 16g, 54aa595 |
+| port budgets | smp 5.1, dec 6.4, APB 18 ns | in the SDC; sign-off sdc and constrained pass | sign-off on final 16g, 54aa595 |
 | starting utilization, aspect | 45%, 1.6:1 | 45.0%, 1.597 (core 2,776.10 x 1,738.08 um) | flow/check_floorplan.py on place 15, 00fce72 |
-| static IR drop | at most 3% per rail | VDD 0.345% (6.21 mV), VSS 0.342% (6.15 mV), with the supplies fed at both ends of every met5 strap; 114.72 mW | sign-off ir on final 16, a3737be |
-| scan | eight chains, clock gating | eight chains of 919 to 920 flops; a shift through every chain of the final netlist passed (8 chains, 567 s) | flow/scan_shift_sim.py on final 16, a3737be |
-| macros | eight 256x32 | eight, sign-off macros group passes | sign-off on final 16, a3737be |
-| size | about 37,000 cells (estimate) | 105,340 cells after synthesis at `BM_LANES` = 32; the gap is in runs/synth_lanes.rst | sign-off size on final 16, a3737be |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | sign-off coverage and mutants pass | sign-off on final 16, a3737be |
+| static IR drop | at most 3% per rail | VDD 0.345% (6.21 mV), VSS 0.341% (6.15 mV), with the supplies fed at both ends of every met5 strap; 114.70 mW | sign-off ir on final 16g, 54aa595 |
+| scan | eight chains, clock gating | eight chains of 919 to 920 flops; a shift through every chain of the final netlist passed (8 chains, 501 s) | flow/scan_shift_sim.py on final 16g, 54aa595 |
+| macros | eight 256x32 | eight, sign-off macros group passes | sign-off on final 16g, 54aa595 |
+| size | about 37,000 cells (estimate) | 105,340 cells after synthesis at `BM_LANES` = 32; the gap is in runs/synth_lanes.rst | sign-off size on final 16g, 54aa595 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | sign-off coverage and mutants pass | sign-off on final 16g, 54aa595 |
 
 ## What is closed and what is open
 
-Closed on final 16: placement of the south band by units (trial 15: global
+Closed on final 16g: placement of the south band by units (trial 15: global
 placement converged in every area), global routing without overflow before
 the diodes, repair on global-route parasitics before detailed routing, the
 ``core_clk`` and ``pclk`` trees (built whole by flow/clock_trunk.tcl and
 balanced again on the routed parasitics by flow/clock_rebalance.tcl:
-insertion 3.293 ns and skew 0.504 ns at the slow corner, clock-pin slew
+insertion 3.290 ns and skew 0.500 ns at the slow corner, clock-pin slew
 within 150 ps at the typical corner), hold in both modes at every corner,
-antennas, the supply feed at the strap ends with its IR check, the
-routed ECO as a scripted stage that completes on the final database, and
-the sign-off groups listed as passing in runs/eco_16.rst. The hand-off
-views and their read-back checks passed on final 15 (`make check-views`,
-616 s); they have not been written from final 16.
+antennas, capacitance, slew at the typical and fast corners, the supply
+feed at the strap ends with its IR check, the routed ECO as a scripted
+stage that completes on the final database, and the sign-off groups listed
+as passing in runs/eco_16.rst. The hand-off views and their read-back
+checks passed on final 15 (`make check-views`, 616 s); they have not been
+written from final 16g.
 
 Open, each with its row in signoff/pending where sign-off judges it:
 
-- Setup at the slow corner: -0.077 ns on 10 endpoints (TNS -0.425 ns), the
+- Setup at the slow corner: -0.147 ns on 14 endpoints (TNS -1.546 ns), the
   paths from one ACS state's `k5` register to its own metric registers
-  (`g_destination[12]`). Final 15 read -0.170 ns on 13 endpoints, with the
-  broadcast control `u_trellis/step_phase` on the worst path; the round's
-  clock rebalance and sizing closed that one. Routed rounds on trial 12
-  made setup worse in every form (runs/eco_12.rst); eco 15's stalled.
-- Slew: 203 pins over 0.5 ns at the slow corner on 59 nets, worst 0.905 ns.
-  51 are nets that the round did not change, nearly all in the ACS's area,
-  whose routes after the full reroute run two to four times their pin box;
-  three are the scan outputs 0, 1 and 4, 1.3 to 1.5 mm from their last
-  buffer; one is a clock trunk net; eight are nets that the round changed.
-  Four pins at the typical corner.
-- Capacitance: one SRAM output, `u_history/u_snapshot_ram/u_macro/dout0[28]`,
-  28.52 fF against 27.56 fF at the slow corner; the round's own extraction
-  read it within the limit.
-- A second round on final 16, which reroutes the changed nets alone, with
-  a buffer at the driver of each net still over the slew limit, a buffer
-  halfway along each output port over it, and a 10% capacitance margin,
-  has not yet ended in a routed database: its full global route overflowed
-  against the kept wires (eco 16e), and with box guides one net was drawn
-  across an SRAM (eco 16f). Eco 16g keeps the global router's guides for
-  such nets (runs/eco_16.rst).
+  (`g_destination[12]`). The first round closed final 15's worst path
+  (the broadcast control `u_trellis/step_phase`) and left these paths at
+  -0.077 ns (final 16); the second round's sizing read them met on its
+  estimates, and their routed wires came out 0.07 ns slower. Routed rounds
+  on trial 12 made setup worse in every form (runs/eco_12.rst).
+- Slew: 14 pins over 0.5 ns at the slow corner (worst 0.649 ns): two reset
+  fan-out nets, a diode, one of the second round's slew buffers, two ACS
+  nets, and four pins of the clock trunk net `clock_trunk_1` (0.507 to
+  0.516 ns), which the routed rounds leave alone.
 - `make signoff` from a clean checkout has not been run since trial 13
   (commit a893ff8, 2 h 55 min to its clock check, then SIGNOFF FAIL), and
-  not with the routed ECO round that flow/config.mk now holds. The
+  not with the two routed ECO rounds that flow/config.mk now holds: final
+  16g ran its second round on a copy of final 16's database, and at 8
+  threads beside a sign-off run, so the committed two-round stage is
+  recorded but has not been run whole. The
   global route stage is not repeatable run to run: from a clock-tree
   database equal to trial 12's, trial 13's global route read -1.147 ns of
   setup where trial 12's read -0.186 ns.
@@ -126,9 +121,9 @@ ones, runs `signoff` on the lock, the design, the bench, coverage and
 mutants, runs the bench at 64 lanes and the four-state simulation after
 reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
-placed database. A run from a fresh clone with an empty HOME took 1,991 s
-(33 minutes) at commit 026203f (and 2,188 s at 00fce72, beside a sign-off
-run).
+placed database. A run from a fresh clone with an empty HOME passed in
+2,666 s (44 minutes) at commit 6152248, beside two sign-off runs and a
+routed ECO round; alone it took 1,991 s at commit 026203f.
 
 | command | what it does |
 |---|---|
@@ -141,7 +136,7 @@ run).
 | `make early` | `signoff --early` on the placed database |
 | `make check-clock-tree` | clock tree, then insertion, skew and clock slew at both corners and modes |
 | `make grt` | global routing with the congestion picture |
-| `make gds` | detailed routing with antenna repair, fill cells, the routed ECO (flow/eco.tcl: extraction at both corners, one round of clock rebalance, repair, global and detailed routing of every net, and its report), the final database, GDS and the routed picture |
+| `make gds` | detailed routing with antenna repair, fill cells, the routed ECO (flow/eco.tcl: extraction at both corners, two rounds of repair and routing as runs/eco_16.rst gives them, and its report), the final database, GDS and the routed picture |
 | `make views` | the hand-off views (GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC per mode); `make check-views` reads each back |
 | `make check-clock-tree-final` | insertion, skew and clock slew on the final database with its extracted SPEF |
 | `make reset-x` | four-state simulation after reset (Icarus) |
