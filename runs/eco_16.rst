@@ -184,6 +184,13 @@ ns), one diode, one of the new slew buffers' outputs, six pins of two ACS
 nets (0.513 to 0.524 ns) and four pins of the clock trunk net
 ``clock_trunk_1`` (0.507 to 0.516 ns), which the round leaves alone.
 
+``make check-views`` wrote the hand-off views from final 16g (in its work
+tree, with the round's settings on the command line so that the final
+stage stood) and read each back: all 12 checks passed in about 850 s. The
+Liberty models' slowest clock-to-output is 5.462 ns at the slow corner,
+3.005 ns typical and 1.982 ns fast, and each SPEF annotates every net of
+the netlist that has a load (407 drivers without a load have none).
+
 flow/check_clock_tree.py on final 16g passed at every corner and mode:
 core_clk insertion 3.290 ns slow, 1.861 typical, 1.305 fast; skew 0.500,
 0.225 and 0.170 ns; pclk skew 0.008 ns slow. flow/scan_shift_sim.py
@@ -199,7 +206,7 @@ Own checks on final 16
 - flow/power_sources.py: signoff/cpmd_power.toml holds the feed points of
   final 16's database.
 - The hand-off views (``make check-views``) were not written from final
-  16; their last run is final 15's (runs/trial_15.rst).
+  16; see final 16g below.
 
 The same run with a pending row for the SRAM output's capacitance (the row
 that signoff/pending now holds) read SIGNOFF OPEN in about 2,600 s (drc

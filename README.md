@@ -84,9 +84,9 @@ within 150 ps at the typical corner), hold in both modes at every corner,
 antennas, capacitance, slew at the typical and fast corners, the supply
 feed at the strap ends with its IR check, the routed ECO as a scripted
 stage that completes on the final database, and the sign-off groups listed
-as passing in runs/eco_16.rst. The hand-off views and their read-back
-checks passed on final 15 (`make check-views`, 616 s); they have not been
-written from final 16g.
+as passing in runs/eco_16.rst, and the hand-off views with their
+read-back checks (`make check-views` on final 16g passed all 12 checks,
+about 850 s).
 
 Open, each with its row in signoff/pending where sign-off judges it:
 
