@@ -227,12 +227,15 @@ export SKIP_REPORT_METRICS = 1
 # setup worse each time (runs/eco_12.rst); eco 15's route of the changed
 # nets alone stalled at 983 violations (runs/trial_15.rst). Each setting below that is a comma list gives one
 # value a round; a later round takes the last value.
-export CPMD_ECO_ROUNDS = 2
+export CPMD_ECO_ROUNDS = 3
 # Rounds of diodes and routes after the round's detailed route, as in the
 # detailed route stage
 export CPMD_ECO_ANTENNAS = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
-# Hold is repaired only where it is negative
-export CPMD_ECO_HOLD_MARGIN = 0
+# Hold is repaired only where it is negative in the first two rounds. The
+# third round's clock cell swap moves the launch of clock_trunk_1's sinks at
+# the fast corner: on final 16g's sign-off parasitics it read shift hold at
+# -0.008 ns (u_registers/core_rdata[30] SCD), so that round keeps 0.05 ns.
+export CPMD_ECO_HOLD_MARGIN = 0,0,0.05
 export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
 # A 10% slew margin in the first round: with every net routed again, the
 # repair judges the nets that it does not change on final 15's routes.
@@ -241,7 +244,8 @@ export CPMD_ECO_FILL_CELLS = $(FILL_CELLS)
 # of up to 4 mm (eco 12b). The second keeps every other route and takes 5%.
 # The capacitance margin of 10% in the second round covers the difference
 # between the round's extraction and sign-off's, which read an SRAM output
-# of final 16 at 28.52 fF against its limit of 27.56 fF.
+# of final 16 at 28.52 fF against its limit of 27.56 fF. The third round
+# keeps the second's margins.
 export CPMD_ECO_SLEW_MARGIN = 10,5
 export CPMD_ECO_CAP_MARGIN = 0,10
 export CPMD_ECO_REPAIR_DESIGN = 1
@@ -250,17 +254,19 @@ export CPMD_ECO_REPAIR_DESIGN = 1
 export CPMD_ECO_CAP_BUFFER = sky130_fd_sc_hd__buf_4
 # The buffer halfway along an output port's net that is over the slew
 # limit, or none
-export CPMD_ECO_PORT_BUFFER = none,sky130_fd_sc_hd__buf_16
+export CPMD_ECO_PORT_BUFFER = none,sky130_fd_sc_hd__buf_16,sky130_fd_sc_hd__buf_16
 # The buffer at the driver of a net that repair_design leaves over the slew
 # limit, or none
-export CPMD_ECO_SLEW_BUFFER = none,sky130_fd_sc_hd__buf_8
-export CPMD_ECO_SETUP_MARGIN = 0.1,0.05
+export CPMD_ECO_SLEW_BUFFER = none,sky130_fd_sc_hd__buf_8,sky130_fd_sc_hd__buf_8
+# The second round's 0.05 ns read one ACS state's paths met on estimates and
+# final 16g's sign-off read them at -0.147 ns; the third takes 0.1 ns.
+export CPMD_ECO_SETUP_MARGIN = 0.1,0.05,0.1
 # The global router's layer adjustments of the global route stage
 export CPMD_ECO_ADJUSTMENT = $(CPMD_GRT_ADJUSTMENT)
 export CPMD_ECO_SETUP_PASSES = 20
 export CPMD_ECO_SETUP_TNS = 100
-# The second round ran at 8 threads beside a sign-off run
-export CPMD_ECO_THREADS = $(CPMD_ROUTE_THREADS),8
+# The second and third rounds ran at 8 threads beside other runs
+export CPMD_ECO_THREADS = $(CPMD_ROUTE_THREADS),8,8
 export CPMD_ECO_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # Extraction per corner with the kit's rules: maximum at the slow corner,
 # minimum at the fast one, and the resistance per cut of the kit's nominal
@@ -287,7 +293,15 @@ export CPMD_ECO_DROP_NETS = none
 # or none. Final 15's sinks read 2.949 to 3.636 ns with the round's
 # extraction; the window takes the latest in by 0.26 ns and leaves 0.5 ns
 # for the spread, against the 0.6 ns skew limit.
-export CPMD_ECO_CLOCK_WINDOW = 2.88 3.38,none
+export CPMD_ECO_CLOCK_WINDOW = 2.88 3.38,none,none
+# Clock cells put on another master: instance and master pairs, or none.
+# Final 16g's trunk inverter clock_trunk_1 (inv_16, 365 fF) brought its four
+# loads to 0.507-0.516 ns at the slow corner, over the 0.5 ns limit. With
+# clkinv_16 on final 16g's sign-off parasitics they read under it, and the
+# rising edge reaches its sinks about 0.16 ns sooner at the slow corner,
+# which took that corner's worst setup slack from -0.147 to +0.017 ns
+# (runs/eco_17.rst).
+export CPMD_ECO_CLOCK_SWAP = none,none,clock_trunk_1 sky130_fd_sc_hd__clkinv_16
 
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and
@@ -321,7 +335,7 @@ final_inputs = $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/unique_names.tcl $(FLOW_DIR)/
 final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS \
 	CPMD_ECO_SLEW_MARGIN CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_THREADS \
 	CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast CPMD_ECO_CUT_OHMS CPMD_ECO_ADJUSTMENT CPMD_ECO_REROUTE \
-	CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS NUM_CORES
+	CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS CPMD_ECO_CLOCK_SWAP NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)

@@ -20,7 +20,7 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
               CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_THREADS CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast
               CPMD_ECO_CUT_OHMS CPMD_ECO_REROUTE CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS
               CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER
-              CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS} {
+              CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS CPMD_ECO_CLOCK_SWAP} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
@@ -28,8 +28,9 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
 # Settings per round
 # CPMD_ECO_REROUTE, CPMD_ECO_GLOBAL_ROUTE, CPMD_ECO_CLOCK_WINDOW,
 # CPMD_ECO_SLEW_MARGIN, CPMD_ECO_CAP_MARGIN, CPMD_ECO_SETUP_MARGIN,
-# CPMD_ECO_PORT_BUFFER, CPMD_ECO_SLEW_BUFFER, CPMD_ECO_DROP_NETS and
-# CPMD_ECO_THREADS hold one value for each
+# CPMD_ECO_HOLD_MARGIN, CPMD_ECO_PORT_BUFFER, CPMD_ECO_SLEW_BUFFER,
+# CPMD_ECO_DROP_NETS, CPMD_ECO_CLOCK_SWAP and CPMD_ECO_THREADS hold one
+# value for each
 # round, separated by commas; a round past the last value takes the last.
 # A buffer setting of none leaves its step out.
 proc cpmd_eco_setting {name round} {
@@ -48,9 +49,20 @@ for {set round 1} {$round <= max(1, $::env(CPMD_ECO_ROUNDS))} {incr round} {
   if {$window ne "none" && ([llength $window] != 2 || $reroute ne "all")} {
     utl::error FLW 943 "Routed ECO: CPMD_ECO_CLOCK_WINDOW of round $round is none, or two times with CPMD_ECO_REROUTE all."
   }
-  foreach name {CPMD_ECO_SLEW_MARGIN CPMD_ECO_CAP_MARGIN CPMD_ECO_SETUP_MARGIN} {
+  foreach name {CPMD_ECO_SLEW_MARGIN CPMD_ECO_CAP_MARGIN CPMD_ECO_SETUP_MARGIN CPMD_ECO_HOLD_MARGIN} {
     if {![string is double -strict [cpmd_eco_setting $name $round]]} {
       utl::error FLW 944 "Routed ECO: $name of round $round is not a number."
+    }
+  }
+  set swaps [cpmd_eco_setting CPMD_ECO_CLOCK_SWAP $round]
+  if {$swaps ne "none"} {
+    if {[llength $swaps] % 2 != 0} {
+      utl::error FLW 945 "Routed ECO: CPMD_ECO_CLOCK_SWAP of round $round is none, or instance and master pairs."
+    }
+    foreach {name master} $swaps {
+      if {[$block findInst $name] eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
+        utl::error FLW 946 "Routed ECO: CPMD_ECO_CLOCK_SWAP of round $round names $name or $master, which the database does not hold."
+      }
     }
   }
 }
@@ -180,7 +192,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set_thread_count [cpmd_eco_setting CPMD_ECO_THREADS $round]
   set timing [expr {[tcl::mathfunc::min {*}$slacks] < 0.0 || $limits > 0}]
   set named [cpmd_eco_setting CPMD_ECO_DROP_NETS $round]
-  if {!$timing && $antennas == 0 && $named eq "none"} {
+  if {!$timing && $antennas == 0 && $named eq "none" && [cpmd_eco_setting CPMD_ECO_CLOCK_SWAP $round] eq "none"} {
     cpmd_eco_note $report "round $round: no negative slack, no pin over a limit and no antenna violation, nothing changed"
     break
   }
@@ -221,6 +233,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     foreach corner {slow fast} {
       read_spef -corner $corner $::cpmd_eco_spef($corner)
+    }
+  }
+
+  # Clock cells on another master (CPMD_ECO_CLOCK_SWAP: instance and master
+  # pairs, or none)
+  # The slew and capacitance repair leaves the clock tree as built. On final
+  # 16g the trunk inverter clock_trunk_1 (inv_16) drove 365 fF of wire and
+  # pins, and its rising output reached its four loads at 0.507 to 0.516 ns
+  # at the slow corner. sky130's clkinv_16 rises as fast as it falls: 0.36 ns
+  # in place of 0.50 at that load in the slow Liberty. The cell keeps its
+  # do-not-touch mark and is legalized and routed again with the others.
+  set swaps [cpmd_eco_setting CPMD_ECO_CLOCK_SWAP $round]
+  if {$swaps ne "none"} {
+    foreach {name master} $swaps {
+      set inst [$block findInst $name]
+      set was [[$inst getMaster] getName]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $name $master
+      $inst setDoNotTouch $held
+      cpmd_eco_note $report "round $round: clock cell $name from $was to $master"
     }
   }
 
@@ -379,7 +412,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     # Hold in the func mode
-    if {[catch {repair_timing -hold -hold_margin $::env(CPMD_ECO_HOLD_MARGIN) -verbose} message]} {
+    if {[catch {repair_timing -hold -hold_margin [cpmd_eco_setting CPMD_ECO_HOLD_MARGIN $round] -verbose} message]} {
       cpmd_eco_note $report "round $round: hold repair stopped: $message"
       utl::warn FLW 934 "Routed ECO: hold repair stopped: $message"
     }
