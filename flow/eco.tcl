@@ -255,6 +255,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
       $inst setDoNotTouch $held
       cpmd_eco_note $report "round $round: clock cell $name from $was to $master"
     }
+    # A cell changed outside the repair commands leaves the estimator's
+    # parasitics out of step with it (EST-0104 in the repair that follows):
+    # estimate them again, and read back the extracted values of each net
+    # that kept its name
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::cpmd_eco_spef($corner)
+    }
   }
 
   if {$timing} {
