@@ -600,7 +600,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set boxed 0
     set kept 0
+    set clock_kept 0
     foreach net [dict values $nets] {
+      # A clock net keeps the global router's guides, which lie on the clock
+      # layers (CPMD_ECO_CLOCK_LAYERS): eco 17 gave the trunk net
+      # clock_trunk_1_net a box on met1 to met4, and the router drew most of
+      # it on met1 and met2, where its loads read 0.52 to 0.74 ns of slew at
+      # the slow corner against 0.51 on met3 and met4 before.
+      if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"} {
+        incr clock_kept
+        continue
+      }
       set length 0
       foreach guide [$net getGuides] {
         set box [$guide getBox]
@@ -669,7 +679,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       incr boxed
     }
-    cpmd_eco_note $report "round $round: $boxed changed nets with detoured guides given box guides, $kept over a macro kept theirs"
+    cpmd_eco_note $report "round $round: $boxed changed nets with detoured guides given box guides, $kept over a macro and $clock_kept clock nets kept theirs"
   }
   # Full global route for the guides, where CPMD_ECO_GLOBAL_ROUTE is full
   # The incremental route of eco 16's first form gave 80 of the 536 changed
