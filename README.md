@@ -101,12 +101,23 @@ Open, each with its row in signoff/pending where sign-off judges it:
   fan-out nets, a diode, one of the second round's slew buffers, two ACS
   nets, and four pins of the clock trunk net `clock_trunk_1` (0.507 to
   0.516 ns), which the routed rounds leave alone.
+- A third round on final 16g (runs/eco_17.rst) puts the trunk inverter
+  `clock_trunk_1` on a clkinv_16, which rises as fast as it falls: on final
+  16g's sign-off parasitics that took the slow corner's setup from -0.147
+  to +0.017 ns and its four trunk loads under the slew limit
+  (flow/swap_whatif.tcl). Eco 17 (flow 35aebe8) closed setup on the round's
+  extraction (+0.117 ns) but its box guide drew the trunk net on met1 and
+  met2 (0.74 ns of slew at its loads) and left three scan connections at
+  -0.026 ns of hold at the fast corner; it was not taken to sign-off. Eco
+  17b (flow 782bfc2) keeps clock nets on the global router's guides; its
+  result is recorded there once it has been read.
 - `make signoff` from a clean checkout has not been run since trial 13
   (commit a893ff8, 2 h 55 min to its clock check, then SIGNOFF FAIL), and
   not with the two routed ECO rounds that flow/config.mk now holds: final
   16g ran its second round on a copy of final 16's database, and at 8
   threads beside a sign-off run, so the committed two-round stage is
-  recorded but has not been run whole. The
+  recorded but has not been run whole; flow/config.mk now holds a third
+  round as well. The
   global route stage is not repeatable run to run: from a clock-tree
   database equal to trial 12's, trial 13's global route read -1.147 ns of
   setup where trial 12's read -0.186 ns.
