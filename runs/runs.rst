@@ -86,6 +86,7 @@ eco 16c, 16d (stopped) see rec.  routed ECO    --         --         --      -- 
 eco 16e (stopped)      9c8e65c   routed ECO    --         --         --      looped    --     --              eco_16.rst
 eco 16f (stopped)      9b7d992   routed ECO    --         --         --      --        16     --              eco_16.rst
 final 16g (eco 16g)    54aa595   sign-off      -0.147     -1.546     +0.037  --        0      930,178         eco_16.rst
+final 17 (eco 17)      35aebe8   routed ECO    +0.117     0          -0.026  --        0      --              eco_17.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -119,4 +120,6 @@ cell_area_um2), its overflow that of the round's full global route. The
 later forms ran one round on final 16's database; eco 16f's DRC figure is
 the router's count after its 24th iteration. Final 16g's figures are
 sign-off's; it ran its round on final 16's database with the settings of
-the commit named on the make command line.
+the commit named on the make command line. Final 17 ran one round on
+final 16g's database (runs/eco_17.rst); its figures are the round's own
+extraction, and it was not taken to sign-off.
