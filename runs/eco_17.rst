@@ -108,4 +108,37 @@ nets, which keep the global router's guides on the clock layers (782bfc2).
 Eco 17b: the swap, with clock nets on the global router's guides (flow 782bfc2)
 -------------------------------------------------------------------------------
 
-Settings as eco 17, on final 16g again. Running at the time of writing.
+Settings as eco 17, on final 16g again. The swap, repair_design and sizing
+read as in eco 17 (+0.119 ns of setup and +0.051 ns of fast-corner hold on
+the estimates, no pin over a limit; 17 cells changed, 39 nets and the 350
+nets of a non-default rule lost their wires). Nine detoured signal nets got
+box guides; three clock nets, ``clock_trunk_1_net`` among them, kept the
+global router's guides. The detailed route went from 1,171 violations to
+66 in four iterations, then two "guides tiles" iterations on one thread
+(68 minutes and about 65, 66 to 54 and on) and a "stubborn tiles"
+iteration cleared them (9,582 s in all at 8 threads, beside the first
+stages of a clean-checkout run). One pass of diodes found no net over the
+ratio; the round took 10,014 s.
+
+==========================================  ================  ================
+figure (round's extraction)                 final 16g         final 17b
+==========================================  ================  ================
+setup, slow corner (WNS / TNS)              -0.147 / -1.546   +0.010 / 0
+hold, fast corner (WNS / TNS)               +0.037 / 0        +0.015 / 0
+hold, slow corner                           +0.318            +0.269
+pins over the slew limit (both corners)     14                6
+pins over the capacitance limit             0                 0
+antenna nets                                0                 0
+==========================================  ================  ================
+
+Setup and hold are met at every corner on the round's extraction (func
+and shift read at the fast corner by a separate timing session: +0.0148
+ns of hold in both). Five of the six slew misses are the trunk net again:
+on met3 and met4 now (1,042 and 1,375 um, 131 on met2 and 32 on met1, read
+from the final DEF), but 2,579 um long against final 16g's 1,204 um, since
+the incremental global route, which counts every kept wire against its
+capacity, sent it round; its driver reads 0.582 ns and its four loads
+0.611 to 0.648 ns. The sixth is ``fanout_tree_rst_n_0_14142/A`` at
+0.525 ns. The next form would route the trunk net on a guide of its own
+along final 16g's path, or keep final 16g's wire and reconnect it to the
+new cell's pins.

@@ -109,8 +109,12 @@ Open, each with its row in signoff/pending where sign-off judges it:
   extraction (+0.117 ns) but its box guide drew the trunk net on met1 and
   met2 (0.74 ns of slew at its loads) and left three scan connections at
   -0.026 ns of hold at the fast corner; it was not taken to sign-off. Eco
-  17b (flow 782bfc2) keeps clock nets on the global router's guides; its
-  result is recorded there once it has been read.
+  17b (flow 782bfc2) keeps clock nets on the global router's guides: on its
+  own extraction setup reads +0.010 ns at the slow corner and hold +0.015
+  ns at the fast one, and 6 pins are over the slew limit, five of them the
+  trunk net, which the incremental global route sent on a 2,579 um detour
+  (1,204 um on final 16g). Its sign-off run was started from a work tree of
+  commit 782bfc2 with final 17b's predicted pending rows and record.
 - `make signoff` from a clean checkout has not been run since trial 13
   (commit a893ff8, 2 h 55 min to its clock check, then SIGNOFF FAIL), and
   not with the two routed ECO rounds that flow/config.mk now holds: final
