@@ -115,8 +115,8 @@ nets of a non-default rule lost their wires). Nine detoured signal nets got
 box guides; three clock nets, ``clock_trunk_1_net`` among them, kept the
 global router's guides. The detailed route went from 1,171 violations to
 66 in four iterations, then two "guides tiles" iterations on one thread
-(68 minutes and about 65, 66 to 54 and on) and a "stubborn tiles"
-iteration cleared them (9,582 s in all at 8 threads, beside the first
+(68 and 66 minutes, 66 to 54 and 54 to 54) and a "stubborn tiles"
+iteration (12 minutes at 8 threads) cleared them (9,582 s in all at 8 threads, beside the first
 stages of a clean-checkout run). One pass of diodes found no net over the
 ratio; the round took 10,014 s.
 
