@@ -652,6 +652,9 @@ history unit in the channel, at 2.789 ns (skew 0.504 ns). The latest path
 still carries five balancing buffers (1.00 ns), which the routed wires did
 not make late enough to take out. The ECO's second round, which routes the
 clock trunk again, leaves the tree at 3.290 ns and 0.500 ns (final 16g).
+The third round puts the trunk inverter ``clock_trunk_1`` on a clkinv_16,
+which rises as fast as it falls, and leaves it at 3.314 ns and 0.522 ns
+(final 17b).
 
 ==============================  ========  ============================
 part                            budget    latest path, final 16 (ns)

@@ -142,3 +142,62 @@ capacity, sent it round; its driver reads 0.582 ns and its four loads
 0.525 ns. The next form would route the trunk net on a guide of its own
 along final 16g's path, or keep final 16g's wire and reconnect it to the
 new cell's pins.
+
+Sign-off on final 17b
+---------------------
+
+``signoff run signoff/cpmd.toml -j 8`` on final 17b, from a work tree of
+commit 782bfc2 with its predicted pending row (slew alone) and record
+figures, read SIGNOFF OPEN in 2,728 s (drc 2,710 s): 29 groups pass, among
+them slack (42 of 42 items) and record (the predicted figures within their
+tolerance), and electrical is open on the slew row.
+
+==========================================  ================  ================
+figure (sign-off)                           final 16g         final 17b
+==========================================  ================  ================
+setup func, slow / typical / fast (ns)      -0.147 / +3.201   +0.010 / +3.231
+                                            / +4.192          / +4.213
+setup shift, slow / typical / fast (ns)     +12.689 /         +12.195 /
+                                            +15.881 /         +15.600 /
+                                            +17.201           +16.999
+hold func, slow / typical / fast (ns)       +0.318 / +0.115   +0.269 / +0.072
+                                            / +0.037          / +0.015
+hold shift, slow / typical / fast (ns)      +0.349 / +0.115   +0.269 / +0.072
+                                            / +0.037          / +0.015
+slew pins over, slow / typical / fast       14 / 0 / 0        6 / 0 / 0
+capacitance pins over                       0                 0
+DRC, antennas                               0, 0              0, 0
+IR drop VDD / VSS                           0.345% / 0.341%   0.35% / 0.34%
+power                                       114.70 mW         114.75 mW
+wire length                                 4,680,540 um      4.6819e+06 um
+cell area                                   930,178 um2       930,337 um2
+clock pin slew, typical                     120.25 ps         120.25 ps
+==========================================  ================  ================
+
+The worst setup path is the same ACS state's, from
+``g_destination[12].u_state/k5`` to ``metric[11]`` (+0.0101 ns); the worst
+hold paths are scan connections at the fast corner (+0.0148 ns). The slew
+misses are the six pins of the round's own extraction: ``clock_trunk_1_2/A``
+0.648 ns, ``clock_trunk_1_3/A`` 0.641, ``clock_trunk_1_1/A`` 0.615,
+``clock_trunk_1_0/A`` 0.611, ``clock_trunk_1/Y`` 0.582 and
+``fanout_tree_rst_n_0_14142/A`` 0.525.
+
+Own checks on final 17b
+-----------------------
+
+- flow/check_clock_tree.py on final 17b's database with its SPEF: core_clk
+  insertion 3.314 ns slow, 1.907 typical, 1.351 fast, skew 0.522, 0.269 and
+  0.215 ns, pclk skew 0.008 ns slow, all within their limits; the tree-slew
+  item fails at the slow corner in both modes, five pins of
+  ``clock_trunk_1_net`` over 0.5 ns (worst 0.561 ns at
+  ``clock_trunk_1_2/A`` with the flow's SPEF). The check's verdict is FAIL.
+- flow/scan_shift_sim.py on final 17b's netlist: all eight chains shifted
+  through unchanged (682 s).
+- flow/power_sources.py: signoff/cpmd_power.toml holds the feed points of
+  final 17b's database.
+- The hand-off views were not written from final 17b.
+
+A clean checkout of commit 35aebe8 ran ``make signoff`` from synthesis
+through the route stage beside eco 17 and 17b (about 3 h 10 min to the end
+of detailed routing and its diodes) and was stopped as its final stage
+began; its stage results stay under its build folder for the next run.

@@ -87,7 +87,7 @@ eco 16e (stopped)      9c8e65c   routed ECO    --         --         --      loo
 eco 16f (stopped)      9b7d992   routed ECO    --         --         --      --        16     --              eco_16.rst
 final 16g (eco 16g)    54aa595   sign-off      -0.147     -1.546     +0.037  --        0      930,178         eco_16.rst
 final 17 (eco 17)      35aebe8   routed ECO    +0.117     0          -0.026  --        0      --              eco_17.rst
-final 17b (eco 17b)    782bfc2   routed ECO    +0.010     0          +0.015  --        0      930,337         eco_17.rst
+final 17b (eco 17b)    782bfc2   sign-off      +0.010     0          +0.015  --        0      930,337         eco_17.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -123,6 +123,5 @@ the router's count after its 24th iteration. Final 16g's figures are
 sign-off's; it ran its round on final 16's database with the settings of
 the commit named on the make command line. Final 17 ran one round on
 final 16g's database (runs/eco_17.rst); its figures are the round's own
-extraction, and it was not taken to sign-off. Final 17b's figures are the
-round's own extraction too; its area is the database's standard cells and
-diodes, as sign-off counts cell_area_um2.
+extraction, and it was not taken to sign-off. Final 17b's figures are
+sign-off's (area: cell_area_um2).
