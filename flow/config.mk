@@ -302,6 +302,18 @@ export CPMD_ECO_CLOCK_WINDOW = 2.88 3.38,none,none
 # which took that corner's worst setup slack from -0.147 to +0.017 ns
 # (runs/eco_17.rst).
 export CPMD_ECO_CLOCK_SWAP = none,none,clock_trunk_1 sky130_fd_sc_hd__clkinv_16
+# Guides of the nets of a non-default rule, which every round with changed
+# routes again: global (the incremental global route's) or kept (the guides
+# that each was routed on before the round, joined to the cells that moved).
+# Eco 17b's incremental route sent clock_trunk_1_net, whose driver the swap
+# had moved by 27 um, on 2,579 um of guides where final 16g had 1,204 um
+# of wire; its loads read 0.61 to 0.65 ns at the slow corner.
+export CPMD_ECO_CLOCK_GUIDES = global,global,kept
+# The buffer halfway along a net over 300 um long that reads over the slew
+# limit on its extracted wires ahead of the repair, or none. Final 16g's
+# reset net to fanout_tree_rst_n_0_14142 read 0.65 ns; eco 17b's repair put
+# a buf_16 at its driver, and the 1,190 um route left 0.525 ns.
+export CPMD_ECO_WIRE_BUFFER = none,none,sky130_fd_sc_hd__buf_8
 
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and
@@ -335,7 +347,7 @@ final_inputs = $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/unique_names.tcl $(FLOW_DIR)/
 final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_ROUTE_ITERATIONS \
 	CPMD_ECO_SLEW_MARGIN CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_SETUP_PASSES CPMD_ECO_SETUP_TNS CPMD_ECO_THREADS \
 	CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast CPMD_ECO_CUT_OHMS CPMD_ECO_ADJUSTMENT CPMD_ECO_REROUTE \
-	CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS CPMD_ECO_CLOCK_SWAP NUM_CORES
+	CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS CPMD_ECO_CLOCK_SWAP CPMD_ECO_CLOCK_GUIDES CPMD_ECO_WIRE_BUFFER NUM_CORES
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)

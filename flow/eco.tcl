@@ -20,7 +20,8 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
               CPMD_ECO_CAP_MARGIN CPMD_ECO_REPAIR_DESIGN CPMD_ECO_CAP_BUFFER CPMD_ECO_SETUP_MARGIN CPMD_ECO_THREADS CPMD_ECO_LAYERS CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast
               CPMD_ECO_CUT_OHMS CPMD_ECO_REROUTE CPMD_ECO_GLOBAL_ROUTE CPMD_ECO_GLOBAL_ROUTE_ARGS
               CPMD_ECO_CLOCK_LAYERS CPMD_ECO_CLOCK_WINDOW CPMD_ECO_PORT_BUFFER
-              CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS CPMD_ECO_CLOCK_SWAP} {
+              CPMD_ECO_SLEW_BUFFER CPMD_ECO_DROP_NETS CPMD_ECO_CLOCK_SWAP CPMD_ECO_CLOCK_GUIDES
+              CPMD_ECO_WIRE_BUFFER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "Routed ECO: $name is not set."
   }
@@ -29,8 +30,8 @@ foreach name {CPMD_ECO_ROUNDS CPMD_ECO_HOLD_MARGIN CPMD_ECO_FILL_CELLS CPMD_ECO_
 # CPMD_ECO_REROUTE, CPMD_ECO_GLOBAL_ROUTE, CPMD_ECO_CLOCK_WINDOW,
 # CPMD_ECO_SLEW_MARGIN, CPMD_ECO_CAP_MARGIN, CPMD_ECO_SETUP_MARGIN,
 # CPMD_ECO_HOLD_MARGIN, CPMD_ECO_PORT_BUFFER, CPMD_ECO_SLEW_BUFFER,
-# CPMD_ECO_DROP_NETS, CPMD_ECO_CLOCK_SWAP and CPMD_ECO_THREADS hold one
-# value for each
+# CPMD_ECO_DROP_NETS, CPMD_ECO_CLOCK_SWAP, CPMD_ECO_CLOCK_GUIDES,
+# CPMD_ECO_WIRE_BUFFER and CPMD_ECO_THREADS hold one value for each
 # round, separated by commas; a round past the last value takes the last.
 # A buffer setting of none leaves its step out.
 proc cpmd_eco_setting {name round} {
@@ -53,6 +54,13 @@ for {set round 1} {$round <= max(1, $::env(CPMD_ECO_ROUNDS))} {incr round} {
     if {![string is double -strict [cpmd_eco_setting $name $round]]} {
       utl::error FLW 944 "Routed ECO: $name of round $round is not a number."
     }
+  }
+  if {[cpmd_eco_setting CPMD_ECO_CLOCK_GUIDES $round] ni {global kept}} {
+    utl::error FLW 947 "Routed ECO: CPMD_ECO_CLOCK_GUIDES of round $round is not global or kept."
+  }
+  set wire_buffer [cpmd_eco_setting CPMD_ECO_WIRE_BUFFER $round]
+  if {$wire_buffer ne "none" && [[ord::get_db] findMaster $wire_buffer] eq "NULL"} {
+    utl::error FLW 948 "Routed ECO: CPMD_ECO_WIRE_BUFFER of round $round is $wire_buffer, which the libraries do not hold."
   }
   set swaps [cpmd_eco_setting CPMD_ECO_CLOCK_SWAP $round]
   if {$swaps ne "none"} {
@@ -214,6 +222,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   set before [cpmd_eco_state $block]
 
+  # The guides that each net of a non-default rule (the clock trunk and tap
+  # nets) was routed on, where CPMD_ECO_CLOCK_GUIDES is kept
+  # The round routes these nets again (see below). Eco 17b's incremental
+  # global route sent clock_trunk_1_net, whose driver the clock swap had
+  # moved by 27 um, on guides of 2,579 um round the ACS's area, where final
+  # 16g had routed it on 1,204 um of met3 and met4; its loads then read
+  # 0.61 to 0.65 ns of slew at the slow corner against the limit of 0.5. With
+  # kept, each such net is routed again on the guides it had, joined to any
+  # of its pins that moved.
+  set kept_guides [dict create]
+  if {[cpmd_eco_setting CPMD_ECO_CLOCK_GUIDES $round] eq "kept"} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+      }
+      set saved {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend saved [list [$guide getLayer] [$guide getViaLayer] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested] \
+          [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      if {[llength $saved] > 0} {
+        dict set kept_guides [$net getName] $saved
+      }
+    }
+    cpmd_eco_note $report "round $round: guides of [dict size $kept_guides] nets of a non-default rule kept"
+  }
+
   # Parasitics for the repair
   # Nets that the repair makes or changes get estimates; every other net
   # keeps its extracted values.
@@ -268,6 +305,88 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$timing} {
     if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
       set_dont_use $::env(DONT_USE_CELLS)
+    }
+
+    # Long nets over the slew limit on their extracted wires, where
+    # CPMD_ECO_WIRE_BUFFER names a cell
+    # repair_design judges a net on its estimated tree: on final 16g the
+    # reset net from eco_slew_buffer67011 (buf_8) ran 1,048 um of route to
+    # loads about 450 um up and 360 um across (0.65 ns at the slow corner),
+    # and eco 17b's repair put a buf_16 at the driver, which left the far
+    # load at 0.525 ns once the net was routed again: the wire itself is too
+    # long. Each net that reads over the limit on its extracted wires, whose
+    # farthest load lies over 300 um from its driver, gets a buffer halfway
+    # between its driver and its loads' centre, before the repair. Clock
+    # nets and port nets are left to their own steps.
+    set wire_buffer [cpmd_eco_setting CPMD_ECO_WIRE_BUFFER $round]
+    if {$wire_buffer ne "none"} {
+      set dbu [$block getDbUnitsPerMicron]
+      sta::redirect_string_begin
+      report_check_types -max_slew -violators -digits 4
+      set text [sta::redirect_string_end]
+      set long_nets [dict create]
+      foreach line [split $text \n] {
+        set name [lindex $line 0]
+        if {![string match *VIOLATED* $line] || [string first / $name] < 0} {
+          continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+          continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0
+            || [$net getNonDefaultRule] ne "NULL"} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]} {
+          continue
+        }
+        set on_clock 0
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set on_clock 1
+          }
+        }
+        if {!$on_clock} {
+          dict set long_nets [$net getName] $net
+        }
+      }
+      set buffered 0
+      foreach net [dict values $long_nets] {
+        set driver [$net getFirstOutput]
+        set box [$driver getBBox]
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set far 0.0
+        set sx 0.0
+        set sy 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+          if {$iterm eq $driver || [$iterm isOutputSignal]} {
+            continue
+          }
+          set box [$iterm getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+          set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+          incr count
+        }
+        if {$count == 0 || $far <= 300 * $dbu} {
+          continue
+        }
+        set x [expr {($x0 + $sx / $count) / 2.0 / $dbu}]
+        set y [expr {($y0 + $sy / $count) / 2.0 / $dbu}]
+        cpmd_eco_note $report [format "round %d: net %s, farthest load %.0f um from its driver, buffer at %.1f %.1f" \
+          $round [$net getName] [expr {$far / $dbu}] $x $y]
+        insert_buffer -buffer_cell $wire_buffer -net [sta::find_net [$net getName]] \
+          -location [list $x $y] -buffer_name eco_wire_buffer -net_name eco_wire_net
+        incr buffered
+      }
+      cpmd_eco_note $report "round $round: [dict size $long_nets] nets over the slew limit on their extracted wires, $buffered long ones with a buffer halfway"
     }
 
     # Slew and capacitance
@@ -690,6 +809,64 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[cpmd_eco_setting CPMD_ECO_GLOBAL_ROUTE $round] eq "full"} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
       {*}$::env(CPMD_ECO_GLOBAL_ROUTE_ARGS)
+  }
+
+  # The kept guides back on the nets of a non-default rule (see above)
+  # A pin whose cell moved or changed master is joined to the kept guides
+  # by a box over the cell's old and new places, widened by a gcell on each
+  # side, on met1 to met4 with the vias from li1.
+  if {[dict size $kept_guides] > 0} {
+    set tech [ord::get_db_tech]
+    set pitch [expr {[lindex [lsort -integer [[$block getGCellGrid] getGridX]] 1]
+                     - [lindex [lsort -integer [[$block getGCellGrid] getGridX]] 0]}]
+    set restored 0
+    set joined 0
+    dict for {name saved} $kept_guides {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach entry $saved {
+        lassign $entry layer via corners congested jumper to_term
+        set rect [odb::Rect]
+        $rect init {*}$corners
+        set guide [odb::dbGuide_create $net $layer $via $rect $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+      }
+      incr restored
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $before [$inst getName]]} {
+          continue
+        }
+        set was [dict get $before [$inst getName]]
+        lassign [$inst getLocation] x y
+        set dx [expr {[lindex $was 1] - $x}]
+        set dy [expr {[lindex $was 2] - $y}]
+        if {$dx == 0 && $dy == 0 && [lindex $was 0] eq [[$inst getMaster] getName]} {
+          continue
+        }
+        # The cell's outline covers the pin on either master
+        set box [$inst getBBox]
+        set rect [odb::Rect]
+        $rect init [expr {min([$box xMin], [$box xMin] + $dx) - $pitch}] \
+          [expr {min([$box yMin], [$box yMin] + $dy) - $pitch}] \
+          [expr {max([$box xMax], [$box xMax] + $dx) + $pitch}] \
+          [expr {max([$box yMax], [$box yMax] + $dy) + $pitch}]
+        foreach {lower upper} {met1 met1 met2 met2 met3 met3 met4 met4 li1 met1 met1 met2 met2 met3 met3 met4} {
+          odb::dbGuide_create $net [$tech findLayer $lower] [$tech findLayer $upper] $rect 0
+        }
+        cpmd_eco_note $report [format "round %d: %s of %s moved by %.1f %.1f um, joined to its kept guides" \
+          $round [[$iterm getMTerm] getName] [$inst getName] [expr {-$dx / double([$block getDbUnitsPerMicron])}] \
+          [expr {-$dy / double([$block getDbUnitsPerMicron])}]]
+        incr joined
+      }
+    }
+    cpmd_eco_note $report "round $round: $restored nets of a non-default rule routed again on their kept guides, $joined moved pins joined"
   }
 
   # The guides of the changed nets against their pins' bounding boxes; with
