@@ -318,7 +318,9 @@ export CPMD_ECO_WIRE_BUFFER = none,none,sky130_fd_sc_hd__buf_8
 # Stage inputs
 # ORFS redoes a stage when a file that it knows of is newer. The hooks and
 # the settings above are added by a stamp per stage, which holds their
-# checksums and values and is rewritten only when they change.
+# checksums and values and is rewritten only when they change. The stamp
+# holds file names and settings without the checkout's folder, so that a
+# build folder serves a checkout in another folder.
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMP_DIR = $(WORK_HOME)/stamps
 
@@ -351,7 +353,8 @@ final_settings = CPMD_ECO_ROUNDS CPMD_ECO_ANTENNAS CPMD_ECO_HOLD_MARGIN CPMD_ECO
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $($*_inputs); echo '$(foreach name,$($*_settings),$(name)=$($(name)))'; } > $@.new
+	@{ for input in $($*_inputs); do echo "$$(sha256sum < $$input | cut -c1-64)  $$(basename $$input)"; done; \
+		echo '$(subst $(PROJECT_DIR),.,$(foreach name,$($*_settings),$(name)=$($(name))))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage $* inputs changed"; fi
 
 FORCE:
