@@ -9,13 +9,14 @@ DESIGN_JSON ?= $(CURDIR)/design.json
 MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN_JSON))
 RESULTS_DIR := $(BUILD_DIR)/flow/results/sky130hd/cpmd/base
 REPORTS_DIR := $(BUILD_DIR)/flow/reports/sky130hd/cpmd/base
+LOG_DIR := $(BUILD_DIR)/flow/logs/sky130hd/cpmd/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
 
 .PHONY: all macros synth floorplan place check-floorplan cts check-clock-tree grt check-clock-tree-routed \
 	route final gds clean check-power-sources \
-	model cases check-cases bench bench-lanes64 early ci reset-x scan-shift check-clock-tree-final signoff
+	model cases check-cases check-eco-state bench bench-lanes64 early ci reset-x scan-shift check-clock-tree-final signoff
 
 all: place check-floorplan
 
@@ -72,7 +73,13 @@ $(BUILD_DIR)/5_1_grt_congestion.png: $(RESULTS_DIR)/5_1_grt.odb flow/congestion_
 route: grt
 	$(ORFS) route
 
+# A final stage that stopped part way leaves its log behind, and the flow
+# would take the stage as done: the log goes unless 6_final.odb is newer
+# than the stage's input, which each finished ECO round rewrites
+# (flow/eco.tcl resumes after the last finished round).
 final: route
+	@if [ -f $(LOG_DIR)/6_report.log ] && [ ! $(RESULTS_DIR)/6_final.odb -nt $(RESULTS_DIR)/6_1_fill.odb ]; then \
+		echo "Final stage unfinished: its log is removed"; rm -f $(LOG_DIR)/6_report.log; fi
 	$(ORFS) finish
 
 gds: final
@@ -145,8 +152,13 @@ bench-lanes64:
 early: place
 	signoff run signoff/cpmd.toml --early $(RESULTS_DIR)/3_place.odb -j 4
 
+# The routed ECO's resumption after its last finished round
+check-eco-state:
+	mkdir -p $(BUILD_DIR)
+	cd $(BUILD_DIR) && openroad -no_splash -exit $(CURDIR)/flow/test_eco_state.tcl
+
 # Continuous integration
-ci: check-cases bench bench-lanes64 reset-x check-floorplan early
+ci: check-cases check-eco-state bench bench-lanes64 reset-x check-floorplan early
 
 
 # Hand-off views

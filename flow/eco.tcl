@@ -81,7 +81,13 @@ foreach corner {slow fast} {
 }
 set ::cpmd_eco_dir [file dirname [file normalize [info script]]]
 set rounds $::env(CPMD_ECO_ROUNDS)
-set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+
+# Resumption after the last finished round (flow/eco_state.tcl)
+source [file join $::cpmd_eco_dir eco_state.tcl]
+set ::cpmd_eco_scripts [cpmd_eco_scripts [list [file normalize [info script]] \
+  [file join $::cpmd_eco_dir clock_rebalance.tcl] [file join $::cpmd_eco_dir eco_state.tcl]]]
+lassign [cpmd_eco_resume $::env(RESULTS_DIR)] first resumed
+set report [open $::env(REPORTS_DIR)/6_eco.rpt [expr {$first == 1 ? "w" : "a"}]]
 
 proc cpmd_eco_note {report line} {
   puts "ECO $line"
@@ -98,7 +104,7 @@ proc cpmd_eco_note {report line} {
 # kit's resistance per via cut (CPMD_ECO_CUT_OHMS), so that the repair sees
 # the parasitics that the sign-off timing reads; the platform's typical
 # rules read trial 12's worst setup path 0.25 ns better than those.
-proc cpmd_eco_extract {label} {
+proc cpmd_eco_extract {label {keep ""}} {
   set base $::env(RESULTS_DIR)/6_eco_[string map {" " _} $label]
   write_db $base.odb
   foreach corner {slow fast} {
@@ -122,7 +128,11 @@ proc cpmd_eco_extract {label} {
     read_spef -corner $corner $base.$corner.spef
     set ::cpmd_eco_spef($corner) $base.$corner.spef
   }
-  file delete $base.odb
+  if {$keep eq ""} {
+    file delete $base.odb
+  } else {
+    file rename -force $base.odb $keep
+  }
 }
 
 proc cpmd_eco_slacks {report label} {
@@ -195,8 +205,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap
 report_check_types -max_slew -max_capacitance -violators -digits 3 \
   > $::env(REPORTS_DIR)/6_eco_limits_routed.rpt
 set antennas [cpmd_eco_antennas $report "routed"]
+if {$resumed ne ""} {
+  cpmd_eco_note $report $resumed
+}
 
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round $first} {$round <= $rounds} {incr round} {
   set_thread_count [cpmd_eco_setting CPMD_ECO_THREADS $round]
   set timing [expr {[tcl::mathfunc::min {*}$slacks] < 0.0 || $limits > 0}]
   set named [cpmd_eco_setting CPMD_ECO_DROP_NETS $round]
@@ -998,7 +1011,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   cpmd_eco_connect $block
   check_placement -verbose
 
-  cpmd_eco_extract "round $round"
+  # The round's database becomes the stage's input (see the resumption
+  # above)
+  cpmd_eco_extract "round $round" $::env(RESULTS_DIR)/6_1_fill.odb
+  cpmd_eco_record $::env(RESULTS_DIR) $round
   set slacks [cpmd_eco_slacks $report "round $round"]
   cpmd_eco_limits $report "round $round"
   set antennas [cpmd_eco_antennas $report "round $round"]
