@@ -20,11 +20,12 @@ proc cpmd_eco_scripts {paths} {
 }
 
 # The settings that round ROUND runs with (every CPMD_ECO_* value at that
-# round, after the scripts' checksums)
+# round, after the scripts' checksums). The number of rounds is left out:
+# a round added at the end leaves the finished ones standing.
 proc cpmd_eco_signature {round} {
   set text $::cpmd_eco_scripts
   foreach name [lsort [array names ::env CPMD_ECO_*]] {
-    if {$name ne "CPMD_ECO_PROBE"} {
+    if {$name ni {CPMD_ECO_PROBE CPMD_ECO_ROUNDS}} {
       append text " $name=[cpmd_eco_setting $name $round]"
     }
   }

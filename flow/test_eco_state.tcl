@@ -62,6 +62,11 @@ expect "after round 2, note" [string match "resumed after round 2 *" $note] 1
 set ::env(CPMD_ECO_SETUP_MARGIN) 0.1,0.05,0.2
 expect "third round's margin changed, first round" [lindex [cpmd_eco_resume $results] 0] 3
 
+# A fourth round added: the finished rounds stand
+set ::env(CPMD_ECO_ROUNDS) 4
+set ::env(CPMD_ECO_SETUP_MARGIN) 0.1,0.05,0.2,0.1
+expect "fourth round added, first round" [lindex [cpmd_eco_resume $results] 0] 3
+
 # A new route's database: the state does not apply
 write_file $results/6_1_fill.odb "another route"
 expect "new route, first round" [lindex [cpmd_eco_resume $results] 0] 1
