@@ -227,7 +227,7 @@ export SKIP_REPORT_METRICS = 1
 # setup worse each time (runs/eco_12.rst); eco 15's route of the changed
 # nets alone stalled at 983 violations (runs/trial_15.rst). Each setting below that is a comma list gives one
 # value a round; a later round takes the last value.
-export CPMD_ECO_ROUNDS = 3
+export CPMD_ECO_ROUNDS = 5
 # Rounds of diodes and routes after the round's detailed route, as in the
 # detailed route stage
 export CPMD_ECO_ANTENNAS = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
@@ -300,11 +300,16 @@ export CPMD_ECO_CLOCK_WINDOW = 2.88 3.38,none,none
 # clkinv_16 on final 16g's sign-off parasitics they read under it, and the
 # rising edge reaches its sinks about 0.16 ns sooner at the slow corner,
 # which took that corner's worst setup slack from -0.147 to +0.017 ns
-# (runs/eco_17.rst).
-export CPMD_ECO_CLOCK_SWAP = none,none,clock_trunk_1 sky130_fd_sc_hd__clkinv_16
+# (runs/eco_17.rst). With the trunk net on its own guides again (final 18b)
+# the sinks of clock_tap_91 (u_correlator_2) came first, at 2.672 ns at the
+# slow corner against 3.297 for the last (skew 0.625 ns on the flow's SPEF);
+# the fifth round puts that tap on a buf_8, which takes them to 2.755-2.969
+# ns (skew 0.567) and leaves every worst slack as it was (runs/eco_18.rst).
+export CPMD_ECO_CLOCK_SWAP = none,none,clock_trunk_1 sky130_fd_sc_hd__clkinv_16,none,clock_tap_91 sky130_fd_sc_hd__buf_8
 # Guides of the nets of a non-default rule, which every round with changed
-# routes again: global (the incremental global route's) or kept (the guides
-# that each was routed on before the round, joined to the cells that moved).
+# routes again, and of the clock nets that a round routes again: global (the
+# incremental global route's) or kept (the guides that each was routed on
+# before the round, joined to the cells that moved or changed master).
 # Eco 17b's incremental route sent clock_trunk_1_net, whose driver the swap
 # had moved by 27 um, on 2,579 um of guides where final 16g had 1,204 um
 # of wire; its loads read 0.61 to 0.65 ns at the slow corner.
@@ -312,7 +317,10 @@ export CPMD_ECO_CLOCK_GUIDES = global,global,kept
 # The buffer halfway along a net over 300 um long that reads over the slew
 # limit on its extracted wires ahead of the repair, or none. Final 16g's
 # reset net to fanout_tree_rst_n_0_14142 read 0.65 ns; eco 17b's repair put
-# a buf_16 at its driver, and the 1,190 um route left 0.525 ns.
+# a buf_16 at its driver, and the 1,190 um route left 0.525 ns. The fourth
+# round takes the third's settings without the swap: the third's new reset
+# buffer added 4.9 fF of coupling to u_registers/net64703, whose 748 um
+# then read 0.5045 ns at the slow corner (runs/eco_18.rst).
 export CPMD_ECO_WIRE_BUFFER = none,none,sky130_fd_sc_hd__buf_8
 
 # Stage inputs

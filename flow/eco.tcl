@@ -235,19 +235,21 @@ for {set round $first} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   set before [cpmd_eco_state $block]
 
-  # The guides that each net of a non-default rule (the clock trunk and tap
-  # nets) was routed on, where CPMD_ECO_CLOCK_GUIDES is kept
-  # The round routes these nets again (see below). Eco 17b's incremental
-  # global route sent clock_trunk_1_net, whose driver the clock swap had
-  # moved by 27 um, on guides of 2,579 um round the ACS's area, where final
-  # 16g had routed it on 1,204 um of met3 and met4; its loads then read
-  # 0.61 to 0.65 ns of slew at the slow corner against the limit of 0.5. With
-  # kept, each such net is routed again on the guides it had, joined to any
-  # of its pins that moved.
+  # The guides that each clock net and each net of a non-default rule (the
+  # clock trunk and tap nets) was routed on, where CPMD_ECO_CLOCK_GUIDES is
+  # kept
+  # The round routes the nets of a non-default rule again (see below), and
+  # a clock net whose cells a swap changes. Eco 17b's incremental global
+  # route sent clock_trunk_1_net, whose driver the clock swap had moved by
+  # 27 um, on guides of 2,579 um round the ACS's area, where final 16g had
+  # routed it on 1,204 um of met3 and met4; its loads then read 0.61 to 0.65
+  # ns of slew at the slow corner against the limit of 0.5. With kept, each
+  # such net is routed again on the guides it had, joined to any of its
+  # cells that moved or changed master.
   set kept_guides [dict create]
   if {[cpmd_eco_setting CPMD_ECO_CLOCK_GUIDES $round] eq "kept"} {
     foreach net [$block getNets] {
-      if {[$net getNonDefaultRule] eq "NULL"} {
+      if {[$net getNonDefaultRule] eq "NULL" && [$net getSigType] ne "CLOCK"} {
         continue
       }
       set saved {}
@@ -261,7 +263,7 @@ for {set round $first} {$round <= $rounds} {incr round} {
         dict set kept_guides [$net getName] $saved
       }
     }
-    cpmd_eco_note $report "round $round: guides of [dict size $kept_guides] nets of a non-default rule kept"
+    cpmd_eco_note $report "round $round: guides of [dict size $kept_guides] clock nets and nets of a non-default rule kept"
   }
 
   # Parasitics for the repair
@@ -824,7 +826,9 @@ for {set round $first} {$round <= $rounds} {incr round} {
       {*}$::env(CPMD_ECO_GLOBAL_ROUTE_ARGS)
   }
 
-  # The kept guides back on the nets of a non-default rule (see above)
+  # The kept guides back on the clock nets and the nets of a non-default rule
+  # that lost their wires (see above); a net with a new cell among its pins
+  # keeps the global router's guides
   # A pin whose cell moved or changed master is joined to the kept guides
   # by a box over the cell's old and new places, widened by a gcell on each
   # side, on met1 to met4 with the vias from li1.
@@ -837,6 +841,15 @@ for {set round $first} {$round <= $rounds} {incr round} {
     dict for {name saved} $kept_guides {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        continue
+      }
+      set new_cell 0
+      foreach iterm [$net getITerms] {
+        if {![dict exists $before [[$iterm getInst] getName]]} {
+          set new_cell 1
+        }
+      }
+      if {$new_cell} {
         continue
       }
       foreach guide [$net getGuides] {
@@ -879,7 +892,7 @@ for {set round $first} {$round <= $rounds} {incr round} {
         incr joined
       }
     }
-    cpmd_eco_note $report "round $round: $restored nets of a non-default rule routed again on their kept guides, $joined moved pins joined"
+    cpmd_eco_note $report "round $round: $restored clock nets and nets of a non-default rule routed again on their kept guides, $joined moved pins joined"
   }
 
   # The guides of the changed nets against their pins' bounding boxes; with
