@@ -98,3 +98,129 @@ log:
 - On the round's own extraction: setup +0.138 ns slow, +4.171 fast; hold
   +0.318 slow, +0.051 fast; no pin over the slew or capacitance limit. The
   round took 1,185 s.
+
+Own clock check on final 18b
+----------------------------
+
+flow/check_clock_tree.py on final 18b with the flow's SPEF read core_clk
+insertion 3.297 ns at the slow corner and skew 0.625 ns, over the 0.6 ns
+limit (final 17b: 3.314 and 0.522): with the trunk net on its 1,238 um the
+sinks below ``clock_trunk_1`` arrive 0.12 ns sooner than on eco 17b's
+detour, and the first of them are the 228 sinks of ``clock_tap_91``
+(u_correlator_2's registers, 2.672 to 2.881 ns; 140 of the 7,306 sinks
+before 2.72 ns, all but a few of them that tap's). Every other item passed,
+the trunk's tree slew included. Sign-off on final 18b was stopped after 25
+groups had passed, to make room for eco 18c.
+
+A what-if on final 18b (probe session with the flow's SPEF, slow corner,
+func) put ``clock_tap_91`` (clkbuf_16, 634 um of net to 12 gate copies and a
+balancing buffer) on other masters:
+
+==================  ==================  ==========  ====================
+master              tap 91's sinks (ns) skew (ns)   tap output slew (ns)
+==================  ==================  ==========  ====================
+clkbuf_16 (built)   2.672 to 2.881      0.625       0.251
+buf_8               2.755 to 2.969      0.567       0.383
+clkbuf_8            2.842 to 3.056      0.567       0.407
+buf_6               2.858 to 3.075      0.567       0.474
+clkbuf_4            3.174 to 3.395      0.665       0.703
+==================  ==================  ==========  ====================
+
+With buf_8 the first sink is a lane register under ``clock_tap_79`` (2.730
+ns) and the skew 0.567 ns. flow/swap_whatif.tcl with the round's SPEF read
+the same worst setup and hold slack before and after the swap in func at
+the slow and fast corners and in shift at both (+0.138 ns setup slow,
++0.051 hold fast).
+
+Eco 18c: clock_tap_91 on a buf_8 (flow fcf7a7a, on final 18b)
+-------------------------------------------------------------
+
+Settings as eco 18b's with ``CPMD_ECO_CLOCK_SWAP = clock_tap_91
+sky130_fd_sc_hd__buf_8``; kept guides now cover the clock nets that a
+round routes again, so ``clock_tap_91_net`` kept its guides; the fifth
+entries of flow/config.mk's lists hold the settings. From its report and
+log:
+
+- The swap, no other change (the cell kept its place); 2 changed nets and
+  353 clock nets and nets of a non-default rule routed again on their kept
+  guides.
+- Detailed route: 725 s, 0 violations left; no antenna violation after it.
+- On the round's own extraction: setup +0.138 ns slow, +4.171 fast; hold
+  +0.318 slow, +0.051 fast; no pin over the slew or capacitance limit. The
+  round took 1,171 s.
+
+Own checks on final 18c (work tree of fcf7a7a):
+
+- flow/check_clock_tree.py with the flow's SPEF: PASS, 0 failures. core_clk
+  insertion 3.297 / 1.865 / 1.293 ns (slow, typical, fast), skew 0.567 /
+  0.269 / 0.167 ns, SRAM clock pins 2.886 to 3.130 ns at the slow corner;
+  tree slew at most 0.433 ns (``clock_trunk_1_2_2/A``, slow); register clock
+  pins at most 0.121 ns at the typical corner. pclk insertion 0.671 / 0.385
+  / 0.268 ns, skew 0.008 / 0.006 / 0.005 ns. The shift mode reads the same.
+- flow/scan_shift_sim.py: all 8 chains shift (919 to 920 flops).
+- flow/power_sources.py --check: signoff/cpmd_power.toml holds the feed
+  points of the final database (126 VDD, 128 VSS).
+- ``make check-views VIEWS_AFTER=`` in the same work tree wrote the twelve
+  hand-off views from final 18c and read each back: 12 of 12 checks pass,
+  in 903 s. Each Liberty model was written by a run that loads its own
+  corner only, from the constraints without ``set_driving_cell``; the
+  models rank by their slowest clock-to-output as the corners do::
+
+    check_views: liberty ss_100C_1v60: 138 ports, 137 arcs, 96 ports with arcs; without: held by case analysis: 2; on a false path: 8; read by no cell: 32
+    check_views: liberty: slowest clock-to-output ss_100C_1v60 5.464 ns, tt_025C_1v80 3.006 ns, ff_n40C_1v95 1.983 ns
+    check_views: spef ff_n40C_1v95: 115215 nets in the netlist, 407 drivers unannotated, 407 of them without a load, 0 partly annotated
+    check_views: sdc func: read on the netlist with 0 warnings, clocks core_clk 12.8 ns on core_clk, pclk 40 ns on pclk, 264 port delays
+    check_views: 12 of 12 checks pass
+
+Sign-off on final 18c
+---------------------
+
+``signoff run signoff/cpmd.toml -j 8`` from the work tree of fcf7a7a, with
+signoff/pending empty (as this commit holds it), on final 18c's database,
+GDS and the copied lock, beside the clean-checkout run of
+``make signoff`` (at low priority) and the own checks above: 3,161 s.
+
+::
+
+    PASS  electrical   19 of 19 items passed, 565 s
+    PASS  slack        42 of 42 items passed, 573 s
+    PASS  antenna      1 of 1 items passed, 742 s
+    PASS  clocks       16 of 16 items passed, 852 s
+    PASS  ir           2 of 2 items passed, 1143 s
+    PASS  routing      6 of 6 items passed, 1176 s
+    PASS  lvs          10 of 10 items passed, 1768 s
+    PASS  drc          3 of 3 items passed, 3143 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cpmd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Worst slack per mode and corner (TNS 0 everywhere; output and input
+checks included in the slack group):
+
+=====  ============  ================  =================================================
+mode   corner        setup / hold ns   worst setup endpoint / worst hold endpoint
+=====  ============  ================  =================================================
+func   ss_100C_1v60  +0.138 / +0.336   ``g_destination[0].u_state/tentative[1]`` (from
+                                       ``k5``) / ``u_quality_ram`` ``din0[13]``
+func   tt_025C_1v80  +3.176 / +0.139   ``clock_gate_copy_221/GATE`` (from ``dec_ready``)
+                                       / ``u_correlator_2/corr_quarter[195]`` SCD
+func   ff_n40C_1v95  +4.175 / +0.051   as typical
+shift  ss_100C_1v60  +12.442 / +0.330  ``u_apb_reset/stage[1]`` SCD / a lane's SCD from
+                                       ``scan_in[2]``
+shift  tt_025C_1v80  +15.738 / +0.139  as above / ``corr_quarter[195]`` SCD
+shift  ff_n40C_1v95  +17.097 / +0.051  as above / ``corr_quarter[195]`` SCD
+=====  ============  ================  =================================================
+
+- Electrical: no pin over the slew, capacitance or fanout limit at any
+  corner; worst slew 0.4988 ns at the slow corner (``wire61314/A``), 0.319
+  typical, 0.233 fast; worst capacitance 24.52 fF of 27.56 (an SRAM
+  output).
+- Clocks: register clock pins at most 120.25 ps at the typical corner (0 of
+  7,354 over 150); port skew of core_clk 0.127 ns at the slow corner.
+- IR drop: VDD 0.345% (6.21 mV), VSS 0.341% (6.15 mV), fed at the 126 and
+  128 points of signoff/cpmd_power.toml.
+- drc, lvs and routing: no violation, no open or short; antennas: 0 nets
+  (2,258 diodes).
+- Figures: cell area 930,325 um2 (51.95% of the core with the macros),
+  wire 4,680,409 um, 816,439 vias, power 114.70 mW (tt, workload), 101,130
+  logic cells against the ceiling of 111,000.

@@ -88,6 +88,9 @@ eco 16f (stopped)      9b7d992   routed ECO    --         --         --      -- 
 final 16g (eco 16g)    54aa595   sign-off      -0.147     -1.546     +0.037  --        0      930,178         eco_16.rst
 final 17 (eco 17)      35aebe8   routed ECO    +0.117     0          -0.026  --        0      --              eco_17.rst
 final 17b (eco 17b)    782bfc2   sign-off      +0.010     0          +0.015  --        0      930,337         eco_17.rst
+final 18 (eco 18)      91815cd   routed ECO    +0.139     0          +0.051  --        0      --              eco_18.rst
+final 18b (eco 18b)    91815cd   routed ECO    +0.138     0          +0.051  --        0      --              eco_18.rst
+final 18c (eco 18c)    fcf7a7a   sign-off      +0.138     0          +0.051  --        0      930,325         eco_18.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -124,4 +127,9 @@ sign-off's; it ran its round on final 16's database with the settings of
 the commit named on the make command line. Final 17 ran one round on
 final 16g's database (runs/eco_17.rst); its figures are the round's own
 extraction, and it was not taken to sign-off. Final 17b's figures are
-sign-off's (area: cell_area_um2).
+sign-off's (area: cell_area_um2). Final 18 ran the third round again on
+final 16g's database with the trunk net on its kept guides, and final 18b
+a fourth round on final 18's (runs/eco_18.rst); their figures are the
+rounds' own extraction (final 18b's sign-off was stopped after 25 groups
+had passed). Final 18c ran the fifth round on final 18b's database; its
+figures are sign-off's (SIGNOFF PASS; area: cell_area_um2).
