@@ -653,8 +653,13 @@ still carries five balancing buffers (1.00 ns), which the routed wires did
 not make late enough to take out. The ECO's second round, which routes the
 clock trunk again, leaves the tree at 3.290 ns and 0.500 ns (final 16g).
 The third round puts the trunk inverter ``clock_trunk_1`` on a clkinv_16,
-which rises as fast as it falls, and leaves it at 3.314 ns and 0.522 ns
-(final 17b).
+which rises as fast as it falls, and routes the trunk nets again on the
+guides they had; the sinks below that inverter then come 0.12 ns sooner,
+and those of ``clock_tap_91`` (the third correlator's registers) first, at
+2.672 ns against 3.297 for the latest (skew 0.625 ns, final 18b). The fifth
+round puts that tap's ``clkbuf_16`` on a ``buf_8``, which takes its sinks to
+2.755 to 2.969 ns and leaves the tree at 3.297 ns and 0.567 ns (final
+18c, runs/eco_18.rst).
 
 ==============================  ========  ============================
 part                            budget    latest path, final 16 (ns)
