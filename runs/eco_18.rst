@@ -224,3 +224,33 @@ shift  ff_n40C_1v95  +17.097 / +0.051  as above / ``corr_quarter[195]`` SCD
 - Figures: cell area 930,325 um2 (51.95% of the core with the macros),
   wire 4,680,409 um, 816,439 vias, power 114.70 mW (tt, workload), 101,130
   logic cells against the ceiling of 111,000.
+
+Resumption of the final stage
+-----------------------------
+
+Five rounds take about 4 h 40 min after a route of about 3 h 10 min, more
+than one session may run. flow/eco_state.tcl (commits b9db642 and 6da5fb6)
+makes each finished round write its database over the final stage's input,
+6_1_fill.odb, and record that file's checksum with the settings of every
+round up to it (the scripts' checksums and each CPMD_ECO_* value at that
+round, the number of rounds aside); a stage that loads that file under the
+same settings goes on with the next round, and one whose finished rounds'
+settings changed puts the route's database (kept as 6_eco_round0.odb) back
+and stops. ``make final`` removes the log of a final stage that stopped
+part way, which the flow would otherwise take as done.
+
+- flow/test_eco_state.tcl (``make check-eco-state``, part of ``make ci``)
+  builds scratch files in place of the databases and checks a fresh start,
+  resumption after two rounds, a later round's setting changed, a fourth
+  round added, a new route, and a finished round's setting changed (stage
+  stopped, route's database back). It passes at 6da5fb6; a copy of
+  flow/eco_state.tcl that resumed one round early made it fail two checks
+  and exit 1.
+- In the clean clone the final stage was started three times (commits
+  b9db642, 6da5fb6 and fcf7a7a, each stopped within its first round); each
+  time ``make`` printed ``Final stage unfinished: its log is removed`` and
+  the stage ran again. A resumption after a finished round has not yet
+  happened in a real run.
+- Stage stamps now hold file names and settings without the checkout's
+  folder (commit d1eef92); the clean clone's route-stage stamps, rewritten
+  in that form, equal its earlier ones in every checksum and setting.
