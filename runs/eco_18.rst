@@ -99,6 +99,14 @@ log:
   +0.318 slow, +0.051 fast; no pin over the slew or capacitance limit. The
   round took 1,185 s.
 
+Finals 18 and 18b ran with the flow of 91815cd, whose kept guides cover
+only the nets of a non-default rule; from fcf7a7a on, flow/eco.tcl keeps
+the guides of every clock net that a round routes again as well, which the
+third and fourth rounds of flow/config.mk now run with. Whether any net
+that eco 18 or 18b routed again without a rule was a clock net (the leaf
+net of a resized register, say) was not checked, so a rebuild's third and
+fourth rounds may differ from them there.
+
 Own clock check on final 18b
 ----------------------------
 
