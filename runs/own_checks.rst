@@ -29,6 +29,8 @@ flow/unique_names.tcl      the clock-tree database of place 6 (net and          
 flow/eco.tcl (extraction   the clock-tree database of place 6, which has no    FLW-0932, ``extraction wrote no SPEF``; the
 in its own session)        routed wire                                         child session logged RCX-0107
 flow/detail_route.tcl      ``CPMD_ROUTE_THREADS=many``                         FLW-0945, ``must be a whole number of threads``
+flow/test_eco_state.tcl    a copy of flow/eco_state.tcl that resumes one       exit 1, ``FAIL after round 2, first round: 2,
+                           round early                                         expected 3`` and one more, ``2 checks failed``
 =========================  ==================================================  ==============================================
 
 The placement database for the first row was written by a short script in a
