@@ -117,8 +117,8 @@ mutants, runs the bench at 64 lanes and the four-state simulation after
 reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
 placed database. A run from a fresh clone with an empty HOME passed in
-2,666 s (44 minutes) at commit 6152248, beside two sign-off runs and a
-routed ECO round; alone it took 1,991 s at commit 026203f.
+2,740 s (46 minutes) at commit fdb898d, beside the clean-checkout
+`make signoff` at low priority; alone it took 1,991 s at commit 026203f.
 
 | command | what it does |
 |---|---|
