@@ -257,8 +257,13 @@ part way, which the flow would otherwise take as done.
 - In the clean clone the final stage was started three times (commits
   b9db642, 6da5fb6 and fcf7a7a, each stopped within its first round); each
   time ``make`` printed ``Final stage unfinished: its log is removed`` and
-  the stage ran again. A resumption after a finished round has not yet
-  happened in a real run.
+  the stage ran again. The third start (fcf7a7a, at low priority beside
+  the runs above and CI) finished its first round in 10,588 s (detailed
+  route 4,342 s, three antenna passes 2,562, 1,832 and 518 s; on its own
+  extraction setup -0.035 ns slow, hold +0.031 fast, 194 pins over the
+  slew limit) and wrote 6_eco_state.tcl with that round's settings; it was
+  stopped as its second round began. A resumption after a finished round
+  has not yet happened in a real run.
 - Stage stamps now hold file names and settings without the checkout's
   folder (commit d1eef92); the clean clone's route-stage stamps, rewritten
   in that form, equal its earlier ones in every checksum and setting.

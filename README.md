@@ -96,10 +96,14 @@ Open:
   clean clone of commit 35aebe8, whose stage inputs equal those of this
   commit; its final stage, the five ECO rounds (about 1 h 40 min, 1 h 20
   min, 50 min, 20 min and 20 min in the development runs), then the own
-  checks and sign-off, began in that clone at commit fcf7a7a and is still
-  running. Each finished round writes its database as the final stage's
-  input and records its settings (flow/eco_state.tcl), so that the stage
-  goes on after the last finished round when it is started again. The
+  checks and sign-off, began in that clone at commit fcf7a7a. Its first
+  round finished in 10,588 s at low priority beside other runs (on its own
+  extraction: setup -0.035 ns at the slow corner, hold +0.031 ns at the
+  fast one, 194 pins over the slew limit, no antenna violation) and
+  recorded its state; the run stopped as the second round began. Each
+  finished round writes its database as the final stage's input and
+  records its settings (flow/eco_state.tcl), so that the stage goes on
+  after the last finished round when it is started again. The
   route stage is not repeatable run to run: the clean clone's global route
   read setup +0.105 ns and no overflow where trial 15's read -0.050 ns
   and 4 gcells, so its rounds start from another layout than final 18c's,
