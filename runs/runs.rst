@@ -91,6 +91,9 @@ final 17b (eco 17b)    782bfc2   sign-off      +0.010     0          +0.015  -- 
 final 18 (eco 18)      91815cd   routed ECO    +0.139     0          +0.051  --        0      --              eco_18.rst
 final 18b (eco 18b)    91815cd   routed ECO    +0.138     0          +0.051  --        0      --              eco_18.rst
 final 18c (eco 18c)    fcf7a7a   sign-off      +0.138     0          +0.051  --        0      930,325         eco_18.rst
+clean 1, round 1       fcf7a7a   routed ECO    -0.035     -0.084     +0.031  --        0      --              clean_1.rst
+clean 1, round 2       fcf7a7a   routed ECO    +0.237     0          +0.033  --        0      --              clean_1.rst
+clean 1, round 3       fcf7a7a   routed ECO    +0.111     0          +0.057  --        0      --              clean_1.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -132,4 +135,6 @@ final 16g's database with the trunk net on its kept guides, and final 18b
 a fourth round on final 18's (runs/eco_18.rst); their figures are the
 rounds' own extraction (final 18b's sign-off was stopped after 25 groups
 had passed). Final 18c ran the fifth round on final 18b's database; its
-figures are sign-off's (SIGNOFF PASS; area: cell_area_um2).
+figures are sign-off's (SIGNOFF PASS; area: cell_area_um2). The clean 1 rows are the
+rounds of ``make signoff`` in a fresh clone (runs/clean_1.rst), with the
+figures of each round's own extraction.

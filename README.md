@@ -91,23 +91,21 @@ check-views`: 12 of 12 checks, 903 s).
 
 Open:
 
-- `make signoff` from a clean checkout has not run whole. Its route stage
-  (synthesis to detailed route with its diodes, about 3 h 10 min) ran in a
-  clean clone of commit 35aebe8, whose stage inputs equal those of this
-  commit; its final stage, the five ECO rounds (about 1 h 40 min, 1 h 20
-  min, 50 min, 20 min and 20 min in the development runs), then the own
-  checks and sign-off, began in that clone at commit fcf7a7a. Its first
-  round finished in 10,588 s at low priority beside other runs (on its own
-  extraction: setup -0.035 ns at the slow corner, hold +0.031 ns at the
-  fast one, 194 pins over the slew limit, no antenna violation) and
-  recorded its state; the run stopped as the second round began. Each
-  finished round writes its database as the final stage's input and
-  records its settings (flow/eco_state.tcl), so that the stage goes on
-  after the last finished round when it is started again. The
-  route stage is not repeatable run to run: the clean clone's global route
-  read setup +0.105 ns and no overflow where trial 15's read -0.050 ns
-  and 4 gcells, so its rounds start from another layout than final 18c's,
-  and their outcome is not known.
+- `make signoff` from a clean checkout has not run whole (runs/clean_1.rst).
+  Its route stage (synthesis to detailed route with its diodes, about 3 h
+  10 min) ran in a clean clone of commit 35aebe8, whose stage inputs equal
+  those of this commit; its final stage, the five ECO rounds, then the own
+  checks and sign-off, run in that clone from commit fcf7a7a. The route
+  stage is not repeatable run to run: the clean clone's global route read
+  setup +0.105 ns and no overflow where trial 15's read -0.050 ns and 4
+  gcells, so its rounds start from another layout than final 18c's. Rounds
+  1 to 3 have finished (10,588, 5,438 and 9,664 s; after round 3, on the
+  round's own extraction: setup +0.111 ns at the slow corner, TNS 0, hold
+  +0.057 ns at the fast one, 3 pins over the slew limit, no antenna
+  violation, core_clk skew 0.585 ns and insertion 3.427 ns at the slow
+  corner on the round's SPEF). The stage went on after its first round
+  when started again (flow/eco_state.tcl), and goes on after its last
+  finished round when it is next started.
 - Release 1.0 waits for that run and its sign-off.
 - The cell count is 2.8 times the planned estimate. Six mutants survive the
   default draw, each with its reason in runs/mutants.rst.
