@@ -1,5 +1,5 @@
-Clean-checkout build 1
-======================
+Clean-checkout build 1 (release 1.0)
+====================================
 
 ``make signoff`` in a fresh clone, with build/ a link to an empty folder,
 as release 1.0 needs it: every stage rebuilt from committed files, then
@@ -49,9 +49,14 @@ round  what it changed                           setup ss   hold ff    slew   DR
        (moved 27.2 um by legalization), 3
        long nets buffered halfway, 18 cells,
        46 nets and 361 kept-guide nets routed
+4      one long net buffered halfway, a slew     +0.112     +0.057     1      0           1,224
+       buffer at one driver; 3 cells, 6 nets
+5      ``clock_tap_91`` clkbuf_16 -> buf_8, one  +0.112     +0.057     0      0           1,138
+       long net buffered halfway; 2 cells, 4
+       nets
 =====  ========================================  =========  =========  =====  ==========  ==========
 
-Setup TNS is 0 from round 2 on; slow-corner hold +0.325 ns and fast-corner
+Setup TNS is 0 from round 2 on; rounds 4 and 5 routed in 688 and 549 s; slow-corner hold +0.325 ns and fast-corner
 setup +4.18 ns in every round; no antenna violation after any round.
 
 - Round 1's detailed route took 4,342 s, and its three antenna passes
@@ -92,3 +97,100 @@ flow/check_clock_tree.py's procedures, slow corner, same SPEF) gave with
 the fifth round's buf_8: earliest 2.890 ns, latest 3.427, skew 0.537 ns,
 tap sinks 2.932 to 3.145 ns, tap output slew 0.403 ns. The fifth round
 therefore stays as flow/config.mk holds it.
+
+Own checks and sign-off
+-----------------------
+
+After round 5 the stage wrote the final database (15:30 UTC) and the GDS
+and layout picture (15:34), and ``make signoff`` ran its own checks with
+``-k``, all passing, then ``signoff run signoff/cpmd.toml -j 8``:
+
+- check-cases: the committed test cases equal a fresh run of the generator.
+- check-floorplan: PASS (starting utilization 45%, aspect 1.6:1, scan
+  targets).
+- check-clock-tree-final (flow/check_clock_tree.py on 6_final.odb with
+  6_final.spef, both modes): PASS, 0 failures; the figures are below.
+- check-power-sources: signoff/cpmd_power.toml holds the feed points of the
+  final database.
+- scan-shift: all 8 chains (919 to 920 flops) shift their patterns through
+  unchanged on the final netlist, 363 s.
+- reset-x: no unknown control output after reset.
+- check-views: the twelve views written from the final database, 12 of 12
+  read-back checks pass.
+- ``signoff run signoff/cpmd.toml -j 8``, 15:53 to 16:21 UTC (1,683 s):
+  ``SIGNOFF PASS cpmd: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults``; exit 0. ``make signoff`` exited 0.
+
+Beside the own checks and that run, as soon as the GDS was written,
+``signoff run signoff/cpmd.toml --release -j 7 --out build/signoff-release``
+ran on the same build and checkout, 15:34:57 to 16:04:08 UTC (1,751 s):
+``SIGNOFF PASS cpmd: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``; exit 0. Its figures below are those of the release run; the two
+runs' verdicts and items agree.
+
+Time: the route stage about 3 h 10 min, round 1 10,588 s (2 h 56 min, at
+low priority beside other runs), and the resumed ``make signoff`` from
+10:35:10 to about 16:21:30 UTC (5 h 46 min: rounds 2 to 5 in 17,464 s, the
+final writes, own checks and sign-off); about 11 h 50 min of run time over
+two sessions.
+
+Release 1.0 figures
+-------------------
+
+``signoff run --release`` on the clean build (checkout a92b458, stage
+inputs equal to those of fcf7a7a). TNS is 0 in every mode and corner.
+
+=====  ============  ================  ==================================================
+mode   corner        setup / hold ns   worst setup endpoint / worst hold endpoint
+=====  ============  ================  ==================================================
+func   ss_100C_1v60  +0.112 / +0.335   ``g_destination[0].u_state/tentative[1]`` (from
+                                       ``k5``) / ``u_quality_ram`` ``din0[13]``
+func   tt_025C_1v80  +3.179 / +0.156   ``clock_gate_copy_221/GATE`` (from ``dec_ready``)
+                                       / a trellis node's SCD
+func   ff_n40C_1v95  +4.177 / +0.057   as typical
+shift  ss_100C_1v60  +12.467 / +0.332  ``u_apb_reset/stage[1]`` SCD / a lane's SCD from
+                                       ``scan_in[2]``
+shift  tt_025C_1v80  +15.761 / +0.146  as above / as above
+shift  ff_n40C_1v95  +17.115 / +0.057  as above / a trellis node's SCD
+=====  ============  ================  ==================================================
+
+- Electrical: no pin over the slew, capacitance or fanout limit at any
+  corner; worst slew 0.4968 ns at the slow corner (an SRAM ``addr0`` pin),
+  0.322 typical, 0.232 fast; worst capacitance 24.68 fF of 27.56.
+- Clocks (sign-off): register clock pins at most 119.2 ps at the typical
+  corner (0 of 7,354 over 150 ps); port skew of core_clk 0.139 ns at the
+  slow corner in ``func``.
+- IR drop: VDD 0.345% (6.21 mV), VSS 0.341% (6.15 mV), at the feed points
+  of signoff/cpmd_power.toml; power 114.69 mW (tt, workload).
+- drc, lvs and routing: no violation, open or short (115,216 signal nets);
+  antennas: 0 nets, with 2,292 diodes in the database.
+- Figures: cell area 930,305 um2, wire 4,678,620 um, 816,050 vias, 101,130
+  logic cells (ceiling 111,000), synthesis 105,342 cells; bench 4 cycles
+  per symbol, latency 2,574 cycles.
+- The record group compares these with runs/signoff.csv, which holds final
+  18c's figures: all 17 within their 2% bands (setup slack 0.112 against
+  0.138 ns, hold 0.057 against 0.051, wire 4,678,620 against 4,680,409 um).
+
+Own clock-tree check on the release database (6_final.spef, both modes
+alike):
+
+=============  =========  =========  =========  ==================
+clock, corner  earliest   latest     skew       SRAM clock pins
+=============  =========  =========  =========  ==================
+core_clk, ss   2.732 ns   3.316 ns   0.584 ns   2.880 to 3.131 ns
+core_clk, tt   1.595      1.880      0.286      1.677 to 1.786
+core_clk, ff   1.123      1.297      0.174      1.171 to 1.240
+pclk, ss       0.662      0.671      0.009      --
+pclk, tt       0.378      0.385      0.007      --
+pclk, ff       0.262      0.268      0.006      --
+=============  =========  =========  =========  ==================
+
+Worst tree slew 0.436 ns at the slow corner (``clock_trunk_1_2_3/A``,
+limit 0.5); register clock pins at most 0.119 ns at the typical corner.
+
+Against final 18c, whose figures the README gave before this release:
+setup at the slow corner 0.026 ns less (+0.112 against +0.138), hold at the
+fast corner 0.006 ns more, core_clk skew at the slow corner 0.017 ns more
+(0.584 against 0.567) and insertion 0.019 ns more (3.316 against 3.297),
+diodes 2,292 against 2,258; IR drop, power, cell area and wire length
+within 0.1%. Every target of the README is met by both.

@@ -94,6 +94,8 @@ final 18c (eco 18c)    fcf7a7a   sign-off      +0.138     0          +0.051  -- 
 clean 1, round 1       fcf7a7a   routed ECO    -0.035     -0.084     +0.031  --        0      --              clean_1.rst
 clean 1, round 2       fcf7a7a   routed ECO    +0.237     0          +0.033  --        0      --              clean_1.rst
 clean 1, round 3       fcf7a7a   routed ECO    +0.111     0          +0.057  --        0      --              clean_1.rst
+clean 1, round 4       fcf7a7a   routed ECO    +0.112     0          +0.057  --        0      --              clean_1.rst
+release 1.0 (round 5)  a92b458   sign-off      +0.112     0          +0.057  --        0      930,305         clean_1.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -137,4 +139,7 @@ rounds' own extraction (final 18b's sign-off was stopped after 25 groups
 had passed). Final 18c ran the fifth round on final 18b's database; its
 figures are sign-off's (SIGNOFF PASS; area: cell_area_um2). The clean 1 rows are the
 rounds of ``make signoff`` in a fresh clone (runs/clean_1.rst), with the
-figures of each round's own extraction.
+figures of each round's own extraction (stage inputs those of fcf7a7a);
+release 1.0 is its fifth round, with the figures of ``signoff run
+--release`` (SIGNOFF PASS; area: cell_area_um2) from the clone's checkout
+of a92b458.

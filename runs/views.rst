@@ -161,3 +161,12 @@ Not checked
   cell and box; design rules and LVS are sign-off's.
 - The abstract was read by OpenROAD only; no top-level route was tried
   against it.
+
+Later views
+-----------
+
+The same scripts wrote the views from final 18c (12 of 12 read-back checks
+pass, 903 s, runs/eco_18.rst) and, within ``make signoff`` of the clean
+checkout, from release 1.0, which is signed off (12 of 12 pass,
+runs/clean_1.rst). The limits listed above, other than the first, hold for
+those views as well.
