@@ -54,7 +54,7 @@ the project's script as `make signoff` ran it on that build.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | one symbol every 4 cycles | `bench_cycles_per_symbol` = 4 | release 1.0 sign-off bench, a92b458 |
-| decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | sign-off bench, 00fce72; model/check_model.py, 5f8177c |
+| decision latency | at most 2,600 cycles | `bench_latency_cycles` = 2,574 (workload); the model's largest over 60 random sources is 2,583 | release 1.0 sign-off bench, a92b458; model/check_model.py, 5f8177c |
 | core_clk setup, with OCV | 12.8 ns, 0.38 ns uncertainty | func: +0.112 ns slow (TNS 0), +3.179 typical, +4.177 fast. shift: +12.467 ns slow, +15.761 typical, +17.115 fast | release 1.0 sign-off, a92b458 |
 | hold | 0.05 ns uncertainty | func: +0.335 ns slow, +0.156 typical, +0.057 fast; shift: +0.332 ns slow, +0.146 typical, +0.057 fast (scan inputs included) | release 1.0 sign-off, a92b458 |
 | core_clk insertion and skew | at most 3.5 ns and 0.6 ns | final, extracted: insertion 3.316 ns slow, 1.880 typical, 1.297 fast; skew 0.584 ns slow, 0.286 typical, 0.174 fast; SRAM clock pins 2.880 to 3.131 ns slow | own check flow/check_clock_tree.py on release 1.0, a92b458 |
@@ -113,8 +113,9 @@ mutants, runs the bench at 64 lanes and the four-state simulation after
 reset, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
 placed database. A run from a fresh clone with an empty HOME passed in
-2,740 s (46 minutes) at commit fdb898d, beside the clean-checkout
-`make signoff` at low priority; alone it took 1,991 s at commit 026203f.
+1,705 s (28 minutes) at commit ce5cf45, the release commit, with no other
+run on the machine; earlier, 2,740 s at fdb898d beside the clean-checkout
+`make signoff` at low priority.
 
 | command | what it does |
 |---|---|
