@@ -316,10 +316,11 @@ VSS    release 1.0 sign-off IR check                   both ends of each met5   
 =====  ==============================================  ========================  ===============
 
 These figures include the south band's met4 straps at their wider pitch.
-The drop limit is 3% of the 1.8 V supply (54 mV) on each rail, and it
-covers the block and the grid of the chip together, since the drops add.
-The grid of the chip may therefore add up to 2.65% (47.7 mV) on each rail
-between the supply and the strap ends.
+The drop limit is 3% of the 1.60 V supply of the slow corner (48 mV) on
+each rail, and it covers the block and the grid of the chip together, since
+the drops add. With the block's measured drop, the grid of the chip may
+therefore add about 41.8 mV on each rail between the supply and the strap
+ends.
 
 Fill and antennas
 ~~~~~~~~~~~~~~~~~

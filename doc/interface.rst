@@ -73,22 +73,28 @@ time.
 Registers
 ---------
 
-The APB slave follows AMBA APB with wait states and ``PSLVERR``. Accesses to
-the core registers and memories cross to ``core_clk`` and take about 12
-``pclk`` cycles; decode errors end in the first access cycle.
+The APB slave follows AMBA APB with wait states and ``PSLVERR``. Every listed
+register, ``ID`` and ``CLEAR`` included, and both memories are served by the
+core, so an access to any of them while the core is in reset ends with
+``PSLVERR``. Accesses to the core cross to ``core_clk`` and take at most 12
+``pclk`` cycles from the setup phase to the cycle with ``apb_pready``. Decode
+errors (an address not listed, a write to a read-only address) end in the
+first access cycle.
 
 ==============  =========  ======  =====================================================
 address         name       access  fields
 ==============  =========  ======  =====================================================
 0x000           ID         RO      0x43504D44
 0x004           CTRL       RW      bit 0 SAMPLE_PHASE, bit 1 INDEX_PHASE; others read 0
-0x008           STATUS     RO      bits 10:0 ring fill (:math:`S - K`), bit 16 traceback
-                                   running, bit 17 input stopped by the full ring
+0x008           STATUS     RO      bits 10:0 ring fill (:math:`S - K`, with :math:`S` and
+                                   :math:`K` taken up to two cycles apart), bit 16
+                                   traceback running, bit 17 input stopped by the full
+                                   ring (:math:`S - K` at 1,528 or more)
 0x00C           SYMBOLS    RO      symbols formed since core reset (:math:`n`), 32 bits
 0x010           RELEASES   RO      bits 15:0 normal releases, bits 31:16 deadline releases
 0x014           DROPS      RO      bits 15:0 dropped samples, bits 31:16 cycles in which
-                                   the ring is full, from the cycle after the transfer
-                                   that fills it until ``smp_ready`` rises again
+                                   the full ring holds ``smp_ready`` low (each cycle
+                                   after one with :math:`S - K` at 1,528 or more)
 0x018           CLEAR      WO      any write clears RELEASES and DROPS; reads give 0
 0x400..0x7FC    SNAPSHOT   RO      snapshot memory, 256 words
 0x800..0xBFC    QUALITY    RO      quality memory, 256 words
@@ -127,26 +133,33 @@ CLEAR and a counter event in one cycle              the clear wins and the event
                                                     counted
 APB read of a snapshot or quality word while it     returns the old or the new word; which is
 is written                                          free
-``core_rst_n`` asserted during an access to the     the access ends with ``PSLVERR`` and no
-core                                                effect is promised, unless the core had
-                                                    already served it, in which case it ends
-                                                    normally with the served data
-access starting while the core is in reset          ends with ``PSLVERR``, no effect
+``core_rst_n`` asserted during an access to the     the access ends with ``PSLVERR``, unless
+core                                                the core had already served it, in which
+                                                    case it ends normally with the served
+                                                    data; a write may take effect before the
+                                                    reset, which then clears it, and nothing
+                                                    of the access is done after the reset
+access starting while the core is in reset          ends with ``PSLVERR``, no effect (the
+                                                    first access after ``presetn`` included)
 access starting in the first three ``pclk`` cycles  ends with ``PSLVERR`` or is served; which
-after ``core_rst_n`` rises                          is free
+after ``core_rst_n`` rises (the ``pclk`` cycle in   is free
+which it rises is the first)
 access starting in the fourth ``pclk`` cycle after  served normally
 ``core_rst_n`` rises, or later
 ``presetn`` asserted during an access               the access is abandoned; a write that
-                                                    reached the core may have taken effect
+                                                    reached the core takes effect, if at all,
+                                                    within three ``core_clk`` cycles after
+                                                    ``presetn`` falls
 first access after ``presetn`` ends                 served normally, no earlier access is
                                                     replayed
-``core_rst_n`` asserted while samples or bytes      the transfer in that cycle does not
-are offered                                         happen; ``smp_ready`` and ``dec_valid``
-                                                    are low until the core leaves reset;
-                                                    bytes not yet sent are lost
-first cycle after the core leaves reset             ``smp_ready`` may be high; the first
-                                                    sample transferred is sample 0 of
-                                                    symbol 0
+``core_rst_n`` asserted while samples or bytes are  the transfer in that cycle does not
+offered                                             happen; ``smp_ready`` and ``dec_valid``
+                                                    are low until the core leaves reset; bytes
+                                                    not yet sent are lost
+first cycle after the core leaves reset (the cycle  ``smp_ready`` may be high; the first
+that begins on the second rising edge of            sample transferred is sample 0 of symbol
+``core_clk`` after ``core_rst_n`` rises)            0; from the next cycle ``smp_ready``
+                                                    follows the rules above
 ==================================================  ==========================================
 
 Resets

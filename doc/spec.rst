@@ -424,11 +424,16 @@ Ring full
 With :math:`S` the number of symbols formed and :math:`K` equal to
 :math:`R_\mathrm{keep}` while a traceback runs and to :math:`R` otherwise,
 ``smp_ready`` falls within two cycles after :math:`S - K` reaches 1,528 and
-stays low until it is below 1,528 again. At most one more symbol can be formed
-in those two cycles, so :math:`S - K` stays below 1,530. The margin to the
+stays low until it is below 1,528 again, and rises within two cycles after
+that. At most one more symbol can be formed in the two cycles before it
+falls, so :math:`S - K` stays below 1,530. The margin to the
 1,536 words of the ring covers the symbols still in the pipeline, so no word
-that a traceback still needs is ever overwritten. With the output stalled the ring fills in about 4,000 cycles at
-full rate; the input then stops, and no sample or decision is lost.
+that a traceback still needs is ever overwritten. With the output stalled at
+full rate, two more chunks can still take the free output halves (up to about
+2,000 cycles) before :math:`S - K` climbs from about 512 to 1,528, so the ring
+fills in about 4,000 to 6,500 cycles from a running state (about 4,000 only
+when both halves are already taken). The input then stops, and no sample or
+decision is lost.
 
 Output
 ------
@@ -445,7 +450,8 @@ after its last byte is transferred.
 transferred in a cycle with ``dec_valid`` and ``dec_ready`` high; the next
 byte is presented in the following cycle, so with ``dec_ready`` high the
 output sends one byte per cycle. The first byte of a chunk is presented in
-cycle :math:`t_\mathrm{rel} + n + 4`.
+cycle :math:`t_\mathrm{rel} + n + 4`, or in the cycle after the previous
+chunk's last byte is transferred, if that is later.
 
 Decision latency
 ----------------
