@@ -158,8 +158,10 @@ check-eco-state:
 	cd $(BUILD_DIR) && openroad -no_splash -exit $(CURDIR)/flow/test_eco_state.tcl
 
 # Continuous integration
-ci: check-cases check-eco-state bench bench-lanes64 reset-x check-floorplan early
+ci: check-cases check-eco-state eco1-bench eco1-bench-lanes64 eco1-reset-x check-floorplan early
 
 
 # Hand-off views
 include flow/views.mk
+include eco/eco1/function.mk
+include eco/eco1/layout.mk

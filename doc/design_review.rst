@@ -102,10 +102,10 @@ V2     medium    Six index-phase bits, one per ring region,       Fixed. Eight b
                  from :math:`K` to :math:`K + 1527` can span; an
                  overwritten bit would trace back with the wrong
                  index.
-V3     medium    A reset cleared crossing data that the other     Fixed. The APB capture registers and the core's  Bench runs ``core_reset`` and ``apb_reset``
-                 clock was sampling: an access acknowledged just  read-data register have no reset. A core reset   (resets in every cycle of a transfer).
-                 before a core reset returned 0 with OKAY, and    during a macro write may corrupt that one word,
-                 ``presetn`` during a CTRL write could load a     which the specification says.
+V3     medium    A reset cleared crossing data that the other     Fixed in ECO 1. The APB capture registers and    Bench runs ``core_reset``, ``apb_reset`` and
+                 clock was sampling: an access acknowledged just  the core's read-data register have no reset. A   ``reset_crossings`` (ECO 1).
+                 before a core reset returned 0 with OKAY, and    core reset during a macro write may corrupt
+                 ``presetn`` during a CTRL write could load a     that one word, which the specification says.
                  mix of old and new bits.
 V4     medium    ``dec_count`` and partial bytes change the       No change. A padded byte would shift every       Bench run ``slow`` (partial bytes).
                  8-bit packed interface; a frame synchronizer     later symbol and holding it would break the
@@ -351,4 +351,59 @@ AR10   low       The plan's tables do not place the snapshot      The specificat
                  240 bits in the channel.                         every history-unit gate that the 240 bits reach
                                                                   before a register or macro pin (SR5). No
                                                                   crossing table per gap is given.
+=====  ========  ===============================================  ===============================================  ===============================================
+
+Reset crossings (ECO 1)
+-----------------------
+
+One reviewer who had no part in the change read the statement of work, the
+plan, the specification's section Resets, the interface description's
+sections Registers, Where requests meet and Resets, the patched RTL and the
+new bound on ``presetn``. The reviewer also simulated the two APB and core
+crossing modules with delays on the four crossing paths and a model of late
+flag resolution: 1,000 random orders and overlaps of the two resets at and
+above their minimum lengths, 233,159 accesses, with no access lost, replayed,
+served from stale data or accepted in reset. Each finding has its response
+and the test or run that covers it.
+
+=====  ========  ===============================================  ===============================================  ===============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ===============================================
+RC1    medium    The 12.8 ns bound on ``presetn`` to the core's   The bound is half a period (6.4 ns), so the      ECO 1 sign-off timing (the bound in the
+                 flag leaves no margin for skew and a late        flag lags the toggle's clear by half a period    ``func`` SDC). The minimum delay of the
+                 resolution of the flag's first stage: with the   at most, and the other half covers skew and a    toggle's clear path is not reported: it runs
+                 flag path at 12.8 ns and the toggle's clear at   late resolution of the flag's first stage.       through clear-to-Q arcs, which the timing run
+                 0.1 ns, 10 of 1,280 phases of a model replayed                                                    does not trace.
+                 the last access, and a replay now repeats a
+                 real access (a second CLEAR) since the capture
+                 registers keep their contents.
+RC2    medium    Both flags take the other domain's reset from    No logic change. The interface description now   Not tested: the bench runs both clocks
+                 its port, so with ``core_clk`` stopped while     says that both clocks must run through each      throughout.
+                 ``core_rst_n`` rises the APB side sees the core  reset's minimum length and its release, as the
+                 as up while the core is still in reset; a CTRL   minimum lengths in cycles already assume.
+                 write then waited over 30 ``pclk`` cycles and
+                 took effect once the clock started.
+RC3    low       The interface row for ``core_rst_n`` during an   The row now says the access ends with            Bench run ``reset_crossings``: 84 reads with
+                 access promised the served data for any access   ``PSLVERR``, or with the served data, and with   ``core_rst_n`` falling 1 to 3 ``pclk`` cycles
+                 that the core had served, but the flag crosses   the served data when it was served three         before their end, each OKAY with its data.
+                 in two ``pclk`` stages and the acknowledge in    ``pclk`` cycles or more before the reset.
+                 three, so an access served shortly before the
+                 reset ends with ``PSLVERR``.
+RC4    low       With the flag path at 12.7 ns and a late         The 6.4 ns bound of RC1 puts the last such       Reasoning on the bound; not simulated with
+                 resolution, a write reached the core 38.5 ns     write at the second edge after the flag's first  delays.
+                 after ``presetn`` fell, past the three           stage samples, at most 32 ns after ``presetn``
+                 ``core_clk`` cycles (38.4 ns) that the           falls.
+                 interface gives.
+RC5    low       With no reset on the read data, the response to  No change. APB gives ``PRDATA`` no meaning on a  The four-state simulation after reset (``make
+                 the first write after power-up carries unknown   write.                                           eco1-reset-x``) passes: no control output is
+                 ``apb_prdata``.                                                                                   unknown.
+RC6    low       The interface still said that ``presetn``        Both documents corrected.                        Documents only.
+                 clears the crossing state, the specification
+                 left out the memory wait among what the APB
+                 flag clears, and nothing stated that the clocks
+                 must run.
+RC7    low       A parameter that removes the synchronizer's      The patch ties ``rst_n`` of the two flag         Lint of the patched RTL; ECO 1 sign-off
+                 reset leaves ``rst_n`` unread (a new lint        synchronizers high and leaves the module as it   timing.
+                 warning), and the ECO repairs no timing, so the  is. The bound is judged by the ECO's timing
+                 layout must already meet the new bound.          report and sign-off.
 =====  ========  ===============================================  ===============================================  ===============================================

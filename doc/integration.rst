@@ -56,8 +56,8 @@ reset              minimum assertion             block leaves reset on          
 =================  ============================  =================================  =====================================
 ``core_rst_n``     16 ``core_clk`` cycles        the second rising ``core_clk``     12.8 ns from the pin, no hold check
                    (204.8 ns)                    edge after the pin rises
-``presetn``        4 ``pclk`` cycles (160 ns)    the second rising ``pclk`` edge    40 ns from the pin, no hold check
-                                                 after the pin rises
+``presetn``        4 ``pclk`` cycles (160 ns)    the second rising ``pclk`` edge    40 ns from the pin, 6.4 ns to the
+                                                 after the pin rises                core's flag, no hold check
 =================  ============================  =================================  =====================================
 
 Start the first APB access no earlier than the third ``pclk`` cycle after

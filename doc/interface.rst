@@ -133,12 +133,14 @@ CLEAR and a counter event in one cycle              the clear wins and the event
                                                     counted
 APB read of a snapshot or quality word while it     returns the old or the new word; which is
 is written                                          free
-``core_rst_n`` asserted during an access to the     the access ends with ``PSLVERR``, unless
-core                                                the core had already served it, in which
-                                                    case it ends normally with the served
-                                                    data; a write may take effect before the
-                                                    reset, which then clears it, and nothing
-                                                    of the access is done after the reset
+``core_rst_n`` asserted during an access to the     the access ends with ``PSLVERR``; if the
+core                                                core had already served it, it may instead
+                                                    end normally with the served data, and
+                                                    does so when the core served it three
+                                                    ``pclk`` cycles or more before the reset;
+                                                    a write may take effect before the reset,
+                                                    which then clears it, and nothing of the
+                                                    access is done after the reset
 access starting while the core is in reset          ends with ``PSLVERR``, no effect (the
                                                     first access after ``presetn`` included)
 access starting in the first three ``pclk`` cycles  ends with ``PSLVERR`` or is served; which
@@ -169,10 +171,12 @@ Resets
 reset          minimum length                        clears
 =============  ====================================  =========================================
 core_rst_n     16 ``core_clk`` cycles (204.8 ns)     the core domain and the detector state
-presetn        4 ``pclk`` cycles (160 ns)            the APB slave and its crossing state
+presetn        4 ``pclk`` cycles (160 ns)            the APB slave's handshake and responses
 =============  ====================================  =========================================
 
-Each may be asserted alone, at any time, or with the other. The core leaves
+Each may be asserted alone, at any time, or with the other. Both clocks must
+run through each reset's minimum length and its release, because each domain
+takes the other's reset from its port. The core leaves
 reset on the second rising edge of ``core_clk`` after ``core_rst_n`` rises,
 and the APB slave on the second rising edge of ``pclk`` after ``presetn``
 rises. The first APB setup phase may therefore come in the third ``pclk``

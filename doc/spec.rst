@@ -537,10 +537,9 @@ two-flop synchronizer in ``pclk``, a flag that clears the APB request toggle
 the core, with ``PSLVERR``. The flag falls two or three ``pclk`` cycles after
 ``core_rst_n`` rises.
 
-``presetn`` clears the APB slave, its capture registers and its request
-toggle. The core learns of it through a two-flop synchronizer in
-``core_clk``, a flag that clears the core side's request detector and
-acknowledge toggle. The core registers and the data path are not affected.
+``presetn`` clears the APB slave and its request toggle. The core learns of it through a two-flop synchronizer in
+``core_clk``, a flag that clears the core side's request detector, memory
+wait and acknowledge toggle. The core registers and the data path are not affected.
 
 Neither reset reaches the other domain asynchronously, because an
 asynchronous clear would change live enables near the other clock's edge. The
@@ -549,6 +548,12 @@ reset flags, so that a toggle caused by a reset is never seen before that
 reset's flag. The held data that cross with the toggles (the APB capture
 registers and the core's read-data register) have no reset, so that a reset
 of their own domain cannot change them while the other clock samples them.
+The two flag synchronizers have no reset either, so that each follows the
+other domain's reset while its own domain is in reset, and the first access
+after ``presetn`` sees a core that is still in reset. ``presetn`` reaches the
+core's flag synchronizer within half a ``core_clk`` period (6.4 ns), so that
+the flag is never seen after the clear of the request toggle that the same
+reset causes, even when its first stage resolves a cycle late.
 A snapshot or quality word being written when ``core_rst_n`` falls may be
 left corrupted.
 

@@ -1,0 +1,140 @@
+ECO 1: reset crossings
+======================
+
+Release 1.0 lost or misplaced register data at the APB port when one
+domain's reset met an access to the other. Three causes were found in the
+frozen RTL and SDC:
+
+- ``u_registers`` cleared ``core_rdata`` under ``rst_n``. A read that the core
+  had served, with ``core_rst_n`` falling 1 to 3 ``pclk`` cycles before the
+  access ended, passed the acknowledge to the APB side ahead of the
+  core-down flag and ended OKAY with the cleared value (0). ``u_apb``
+  cleared its capture registers under ``prst_n`` in the same way, which a
+  zero-delay simulation cannot show.
+- ``u_apb.u_core_reset_sync`` was reset by ``prst_n`` to "core up". With
+  ``presetn`` overlapping ``core_rst_n`` and released first, an access in
+  the first allowed cycle toggled the request towards a core in reset;
+  the flag then ended it with ``PSLVERR`` and cleared the toggle, and the
+  core, once out of reset, served the toggle and its clear as two
+  requests. Request and acknowledge stayed one access apart until
+  ``presetn`` was pulsed alone. ``u_registers.u_apb_reset_sync`` had the
+  same form in the other direction (reset by ``rst_n`` to "APB up").
+- ``presetn`` was bounded at 40 ns, so a layout could show the core the
+  toggle's clear before the APB-down flag; with capture registers that keep
+  their value, the core would replay the last access.
+
+The ECO leaves the frozen RTL, testbench, SDC and flow as they are. Make
+applies three patches to copies under build/eco1 (``make eco1-rtl``,
+``make eco1-constraints``):
+
+- eco/eco1/rtl.patch takes the reset off the capture registers and
+  ``core_rdata`` (their load conditions unchanged) and ties ``rst_n`` of
+  both flag synchronizers high, so that each follows the other domain's
+  reset at every edge of its own clock.
+- eco/eco1/constraints.patch bounds ``presetn`` to the core's flag at half a
+  ``core_clk`` period (6.4 ns). One period was the first bound; the design
+  review (doc/design_review.rst, RC1) showed that a late resolution of the
+  flag's first stage then still lets the toggle's clear through first.
+- eco/eco1/tb.patch adds the bench test ``reset_crossings``: reads of ID,
+  CTRL and QUALITY[1] that the core has served, with ``core_rst_n``
+  falling 1 to 3 ``pclk`` cycles before their end in 7 steps of one
+  ``core_clk`` period at 4 clock phases (84 reads), and six passes of
+  ``presetn`` and ``core_rst_n`` overlapping at their minimum lengths, with
+  access A (a read of QUALITY[0] or a write of 3 to CTRL) in the first
+  allowed cycle while the core is in reset and access B, a read of
+  QUALITY[1], 4 to 6 cycles after ``core_rst_n`` rises, then reads of CTRL,
+  ID, QUALITY[0] and SYMBOLS. The runs ``slow`` and ``gap`` are played in
+  one run (``slow_gap``, with a core reset between them), since the
+  sign-off bench takes at most twelve runs.
+
+Tests before and after
+----------------------
+
+The new test on the frozen RTL with the patched testbench (Verilator, 32
+lanes) fails:
+
+.. code-block:: text
+
+   ERROR at 31830.9 ns, core cycle 2487: ID read ended OKAY with 00000000, expected 43504d44; core_rst_n fell 41.2 ns before its end
+   ERROR at 31148.3 ns, core cycle 2433: A reads QUALITY[0], core_rst_n 40.0 ns after presetn, B in cycle 4: B read QUALITY[1] as 0a031fd6 with PSLVERR 0, expected 0b032004
+   ERROR at 31508.3 ns, core cycle 2462: A reads QUALITY[0], core_rst_n 40.0 ns after presetn, B in cycle 4: ID: read 00000000, expected 43504d44
+
+In the passes where A writes CTRL, CTRL then read 3: the refused write had
+taken effect. Each half of the test fails with its own cause put back alone
+(``core_rdata`` with its reset, or the APB flag on ``prst_n``). On the
+patched RTL every one of the 84 served reads ends OKAY with its data and
+every access of the overlap passes returns its own data.
+
+``signoff run signoff/cpmd_eco1.toml --only lock,design,bench,coverage,mutants -j 3``
+on the patched copies: lock, design, bench (12 of 12 runs), coverage and
+mutants pass, 569 s for the mutants. Coverage is 100% of lines and 99.63%
+of branches (the one branch left is the test-mode bypass of the reset
+synchronizer), and mutants 27 of 30 (90%) and 17 of 20 in control (85%),
+with the six survivors of runs/mutants.rst. ``make eco1-reset-x`` passes
+(no unknown control output after reset), and ``make eco1-bench-lanes64``
+passes all twelve runs at ``BM_LANES`` = 64.
+
+Not shown by any test: the capture registers' clear near the core's edge
+(zero-delay simulation cannot show it), and the mirror flag
+``u_registers.u_apb_reset_sync``, whose reset put back alone leaves every
+run passing, because both toggle ends are already 0 when the core leaves
+reset with ``presetn`` low.
+
+Layout
+------
+
+eco/eco1/eco.tcl runs on the final database of release 1.0 (``make
+eco1-gds``). It puts a ``conb_1`` on a run of filler sites near each of the
+49 flops, ties the flop's ``RESET_B`` or ``SET_B`` to its high output,
+removes buffers and diodes of the reset trees that are left with no load,
+legalizes the new cells with every other cell locked, drops the wires of
+the changed nets alone and routes them, then repairs antennas, fills,
+extracts and times each mode and corner as flow/eco.tcl does. It checks
+that every listed pin is on a tie-high net, that no other reset pin moved
+to another net, that no net lost its driver or its loads and that the
+router left no violation, and fails otherwise (each of these seen to fail
+on a small test block with a mutated tie, a skipped buffer removal and an
+unknown register).
+
+Synthesis of the patched RTL (``make eco1-synth``, 1 min 59 s) differs from
+release 1.0's netlist in exactly these 49 flops, which lose their reset,
+and in nothing else.
+
+The final database of release 1.0 does not exist on the build machine of
+this run, since its rebuild takes about 11 hours, so the script was tried
+on databases of a rebuild at commit 39a54af (build folder of its own, 3
+threads):
+
+========================  ===============================================  ==========================
+database                  result                                           time
+========================  ===============================================  ==========================
+placed, clock tree        49 ties on 74 to 76 filler sites, 0 moved by     the script without routing
+(own fill)                the legalizer; one reset buffer removed
+                          (``load_slew58602``, ``buf_12``); GDS merge,
+                          picture and the supply-feed check pass; scan
+                          shift on the ECO netlist passes (8 chains)
+global route              up to global route in 36 s, the 380 trunk and
+                          tap nets on their kept guides
+route stage, trunk nets   303 violations after the first detailed route,   stopped after the second
+routed again              the same 303 after the second; nearly all are    pass
+                          met3 spacing and shorts of a rerouted clock net
+                          against signal and supply nets
+route stage, trunk nets   924 violations after iteration 0, 869 after      stopped at the second
+kept                      iteration 1                                      pin-access retry
+========================  ===============================================  ==========================
+
+Each detailed route at 3 threads spent about 13 minutes in pin access, and
+every run met DRT-1231 (no access point) on reset pins that the ECO does not
+touch (``u_trellis/u_acs/g_destination[8].u_state/metric[3]``, and in the
+last run ``u_survivor/fetch_select[1]``); the script then drops those nets'
+wires and routes again, as flow/eco.tcl does. The route-stage database is
+not the one the ECO is for: the final stage's five rounds route every net
+again and rebalance the clock tree before it. The script's default routes
+the trunk nets again on their kept guides (``ECO1_RULE_NETS = route``), as
+the final stage's rounds 2 to 5 did clean on their final databases.
+
+Not run: the ECO on release 1.0's final database, its antenna repair,
+extraction, timing and GDS on the full block, the own checks on it, and
+``signoff run signoff/cpmd_eco1.toml``. The new 6.4 ns bound was timed only
+on a placed database (the path read 0.074 ns there, against the first bound
+of 12.8 ns).

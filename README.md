@@ -41,8 +41,30 @@ figures are within 0.03 ns of the release's in slack, within 0.02 ns in
 clock insertion and skew, and within 0.1% in power, IR drop, cell area and
 wire length (runs/clean_1.rst).
 
+**ECO 1 (reset crossings) is not laid out or signed off.** Release 1.0
+mishandles accesses that meet a reset of the other clock domain: a read that
+the core has served ends OKAY with data 0 when `core_rst_n` falls 1 to 3
+`pclk` cycles before the access ends, and after `presetn` overlaps
+`core_rst_n`, an access refused in core reset is carried out later and every
+later access returns the data of the one before (runs/eco1.rst). ECO 1 mends
+this on release 1.0's layout. The frozen RTL, testbench, SDC and flow stay as
+they are, and make applies the patches in eco/eco1 to copies under
+build/eco1: the held crossing data and both reset flags lose their reset, and
+`presetn` gets a 6.4 ns bound to the core's flag. On the patched RTL the
+lock, design, bench, coverage and mutants groups of signoff/cpmd_eco1.toml
+pass, and its new bench test `reset_crossings` fails on the frozen RTL. The
+layout part, eco/eco1/eco.tcl (a tie cell on the reset or set pin of each of
+the 49 flops, then a route of the changed nets), ran clean up to global
+route on databases of a rebuild, but its detailed route on the rebuild's
+route-stage database stopped at 303 violations with the clock trunk nets
+routed again. It has not run on release 1.0's final database, which a
+rebuild reaches only after about 11 hours of run time, so `make
+eco1-signoff` has not run. Release 1.0 stays the signed-off layout, with
+these faults.
+
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test, and are made as patches in
+eco/ (ECO 1: `make eco1-rtl`).
 
 ## Targets
 
@@ -71,6 +93,7 @@ the project's script as `make signoff` ran it on that build.
 | macros | eight 256x32 | eight, sign-off macros group passes | release 1.0 sign-off, a92b458 |
 | size | about 37,000 cells (estimate) | 105,342 cells after synthesis at `BM_LANES` = 32 (101,130 logic cells, ceiling 111,000); the gap is in runs/synth_lanes.rst | release 1.0 sign-off size, a92b458 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | sign-off coverage (100% lines, 99.6% branches) and mutants (90%, control 85%) pass | release 1.0 sign-off, a92b458 |
+| resets and accesses | interface description, Where requests meet | release 1.0 fails bench test `reset_crossings` (a served ID read returns 0; overlapped resets put the handshake one access out of step); the ECO 1 RTL passes it, with coverage 100% lines, 99.63% branches and mutants 90%, control 85% | `signoff run signoff/cpmd_eco1.toml --only lock,design,bench,coverage,mutants` on the ECO 1 patches (runs/eco1.rst) |
 
 ## What is closed and what is open
 
@@ -93,6 +116,12 @@ release database by `make signoff` and read back (`make check-views`: 12 of
 
 Open:
 
+- ECO 1 (reset crossings) has no routed layout and no sign-off: its
+  detailed route has not come out clean on a full-size database, and it has
+  not run on release 1.0's final database. Release 1.0 has the three faults
+  that it mends (runs/eco1.rst). Design review RC2 (a stopped `core_clk` at
+  the release of `core_rst_n`) is met by a rule in the interface
+  description, not by logic.
 - The route stage does not repeat run to run at its pinned thread count:
   the clean clone's global route read setup +0.105 ns and no overflow where
   trial 15's read -0.050 ns and 4 gcells over, and its third ECO round's
@@ -108,9 +137,10 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls after checking the
 tools. It regenerates the test cases and compares them with the committed
-ones, checks the routed ECO's resumption (flow/test_eco_state.tcl), runs `signoff` on the lock, the design, the bench, coverage and
-mutants, runs the bench at 64 lanes and the four-state simulation after
-reset, takes the flow through placement, checks the placed floorplan and
+ones, checks the routed ECO's resumption (flow/test_eco_state.tcl), runs
+`signoff` on the lock, the design, the bench, coverage and mutants of the
+ECO 1 RTL (signoff/cpmd_eco1.toml), runs that bench at 64 lanes and the
+four-state simulation after reset on it, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
 placed database. A run from a fresh clone with an empty HOME passed in
 1,705 s (28 minutes) at commit ce5cf45, the release commit, with no other
@@ -135,6 +165,11 @@ run on the machine; earlier, 2,740 s at fdb898d beside the clean-checkout
 | `make reset-x` | four-state simulation after reset (Icarus) |
 | `make scan-shift` | shift through every scan chain of the final netlist (Icarus) |
 | `make signoff` | everything from a clean checkout, the project's own checks (with `-k`), then `signoff run`; fails if any of them failed |
+| `make eco1-rtl`, `make eco1-constraints` | copies of the RTL, testbench and SDC under build/eco1 with the ECO 1 patches applied |
+| `make eco1-bench`, `make eco1-bench-lanes64`, `make eco1-reset-x` | `bench`, `bench-lanes64` and `reset-x` on the ECO 1 copies |
+| `make eco1-synth` | synthesis of the ECO 1 RTL (sign-off's netlist for equivalence) |
+| `make eco1-gds` | release 1.0's GDS, then eco/eco1/eco.tcl on its final database: tie cells, routing, extraction, timing report, GDS |
+| `make eco1-signoff` | the own checks on the ECO 1 database, then `signoff run signoff/cpmd_eco1.toml` |
 
 Builds go to build/, which is best made a link to a scratch folder. Nothing
 under build/ is committed. Every target that follows `gds` merges the GDS
@@ -161,6 +196,7 @@ side.
 |---|---|
 | doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file; rtl/cpmd_tables_pkg.sv is generated by model/cpmd_tables.py |
+| eco/ | ECO patches to the RTL, testbench and SDC, the ECO scripts and their make targets |
 | tb/ | testbench and the behavioural SRAM model |
 | model/ | reference model, floating-point modulator, case generator, model checks |
 | tests/cases/ | test cases written by model/gen_cases.py |
