@@ -121,20 +121,52 @@ routed again              the same 303 after the second; nearly all are    pass
                           against signal and supply nets
 route stage, trunk nets   924 violations after iteration 0, 869 after      stopped at the second
 kept                      iteration 1                                      pin-access retry
+route stage, trunk nets   869 after each of three passes of 24 iterations  3,030 s of detailed route
+kept, 8 threads           (861 met3 spacing, 8 shorts), each with a        at 8 threads
+                          clock trunk or tap net as its only source
 ========================  ===============================================  ==========================
 
 Each detailed route at 3 threads spent about 13 minutes in pin access, and
 every run met DRT-1231 (no access point) on reset pins that the ECO does not
 touch (``u_trellis/u_acs/g_destination[8].u_state/metric[3]``, and in the
 last run ``u_survivor/fetch_select[1]``); the script then drops those nets'
-wires and routes again, as flow/eco.tcl does. The route-stage database is
-not the one the ECO is for: the final stage's five rounds route every net
-again and rebalance the clock tree before it. The script's default routes
-the trunk nets again on their kept guides (``ECO1_RULE_NETS = route``), as
-the final stage's rounds 2 to 5 did clean on their final databases.
+wires and routes again, as flow/eco.tcl does. Eco 1a ran an earlier form of
+the script, and eco 1b the committed one. The route-stage database is not
+the one the ECO is for: the final stage's five rounds route every net again
+and rebalance the clock tree before it.
 
-Not run: the ECO on release 1.0's final database, its antenna repair,
-extraction, timing and GDS on the full block, the own checks on it, and
-``signoff run signoff/cpmd_eco1.toml``. The new 6.4 ns bound was timed only
-on a placed database (the path read 0.074 ns there, against the first bound
-of 12.8 ns).
+With the trunk nets kept, every violation left lies on a trunk or tap net
+alone (``clock_trunk_channel_0_net`` 106, ``clock_trunk_channel_0_1_net``
+87, and so on). This suggests that the router reads their wires back against
+the spacing of their non-default rule and leaves the wires of nets that it
+does not route as they are, which would also be why the final stage routes
+the trunk nets again in every round. The script's default does the same, on
+their kept guides (``ECO1_RULE_NETS = route``), as the final stage's rounds
+2 to 5 did clean on their final databases.
+
+The 8-thread run of eco 1b went on through the antenna check (0 nets), fill,
+extraction and timing before the script failed on the 869 violations (3,300
+s in all). On its extraction the new bound from ``presetn`` to ``core_clk``
+reads a slack of +5.334 ns at the slow corner and +6.088 ns at the fast one
+(at ``u_registers/u_apb_reset_sync/stage[0]``), so the path takes about 1.1
+ns of its 6.4 ns. Its other figures are those of the stand-in, before the
+final stage's rounds: func setup -0.034 ns and 255 slew pins at the slow
+corner, hold +0.072 ns at the fast one.
+
+Not run: the ECO on release 1.0's final database, its timing and GDS on the
+final layout, the own checks on it, and ``signoff run
+signoff/cpmd_eco1.toml``.
+
+Rebuild 2
+---------
+
+The rebuild whose databases served above (commit 39a54af, the stage inputs
+of release 1.0) reached another layout again. Its global route read setup
++0.060 ns at the slow corner and hold +0.065 ns at the fast one, with no
+gcell over capacity (2 after the diodes), where release 1.0's read +0.105 ns
+and trial 15's -0.050 ns. The route stage took about 2 h 25 min, with 0
+violations and 0 antenna nets after two antenna rounds (734 and 504 s). The
+final stage's first round took 5,961 s (detailed route 2,305 s, antenna
+passes 2,200 and 580 s) and read setup -0.117 ns, TNS -0.838 ns and 169 slew
+pins on its own extraction, against -0.035 ns and 194 pins in release 1.0's
+first round.

@@ -96,6 +96,11 @@ clean 1, round 2       fcf7a7a   routed ECO    +0.237     0          +0.033  -- 
 clean 1, round 3       fcf7a7a   routed ECO    +0.111     0          +0.057  --        0      --              clean_1.rst
 clean 1, round 4       fcf7a7a   routed ECO    +0.112     0          +0.057  --        0      --              clean_1.rst
 release 1.0 (round 5)  a92b458   sign-off      +0.112     0          +0.057  --        0      930,305         clean_1.rst
+rebuild 2, grt         39a54af   global route  +0.060     0          +0.065  0         --     --              eco1.rst
+rebuild 2, route       39a54af   detail route  --         --         --      --        0      --              eco1.rst
+rebuild 2, round 1     39a54af   routed ECO    -0.117     -0.838     +0.007  --        0      --              eco1.rst
+eco 1a (stand-in)      see rec.  routed ECO    --         --         --      --        303    --              eco1.rst
+eco 1b (stand-in)      4fe09f8   routed ECO    --         --         --      --        869    --              eco1.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -143,3 +148,10 @@ figures of each round's own extraction (stage inputs those of fcf7a7a);
 release 1.0 is its fifth round, with the figures of ``signoff run
 --release`` (SIGNOFF PASS; area: cell_area_um2) from the clone's checkout
 of a92b458.
+The rebuild 2 rows are a second build of release 1.0's stage inputs from
+commit 39a54af in a build folder of its own; its figures are the flow's own
+(global route on the repair's parasitics, round 1 on its own extraction).
+Eco 1a and 1b ran eco/eco1/eco.tcl on rebuild 2's route-stage database, a
+stand-in for release 1.0's final one, and were stopped with the violations
+given (1a with the clock trunk nets routed again, 1b with them kept; a
+later run of 1b at 8 threads ended its detailed route with the same 869).

@@ -47,20 +47,22 @@ the core has served ends OKAY with data 0 when `core_rst_n` falls 1 to 3
 `pclk` cycles before the access ends, and after `presetn` overlaps
 `core_rst_n`, an access refused in core reset is carried out later and every
 later access returns the data of the one before (runs/eco1.rst). ECO 1 mends
-this on release 1.0's layout. The frozen RTL, testbench, SDC and flow stay as
-they are, and make applies the patches in eco/eco1 to copies under
-build/eco1: the held crossing data and both reset flags lose their reset, and
-`presetn` gets a 6.4 ns bound to the core's flag. On the patched RTL the
+this on release 1.0's layout. The frozen RTL, testbench, SDC and flow stay
+as they are, and make applies the patches in eco/eco1 to copies under
+build/eco1: the held crossing data and both reset flags lose their reset,
+and `presetn` gets a 6.4 ns bound to the core's flag. On the patched RTL the
 lock, design, bench, coverage and mutants groups of signoff/cpmd_eco1.toml
 pass, and its new bench test `reset_crossings` fails on the frozen RTL. The
 layout part, eco/eco1/eco.tcl (a tie cell on the reset or set pin of each of
 the 49 flops, then a route of the changed nets), ran clean up to global
 route on databases of a rebuild, but its detailed route on the rebuild's
 route-stage database stopped at 303 violations with the clock trunk nets
-routed again. It has not run on release 1.0's final database, which a
-rebuild reaches only after about 11 hours of run time, so `make
-eco1-signoff` has not run. Release 1.0 stays the signed-off layout, with
-these faults.
+routed again, and ended at 869, all on trunk nets, with them kept. On that
+stand-in the new `presetn` bound has +5.334 ns of slack. It has not run on
+release 1.0's final database, which a rebuild reaches only after about 11
+hours of run time, so `make eco1-signoff` has not run. Release 1.0 stays the
+signed-off layout, with these faults. The ECO 1 figures come from commit
+4fe09f8.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test, and are made as patches in
@@ -93,7 +95,7 @@ the project's script as `make signoff` ran it on that build.
 | macros | eight 256x32 | eight, sign-off macros group passes | release 1.0 sign-off, a92b458 |
 | size | about 37,000 cells (estimate) | 105,342 cells after synthesis at `BM_LANES` = 32 (101,130 logic cells, ceiling 111,000); the gap is in runs/synth_lanes.rst | release 1.0 sign-off size, a92b458 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | sign-off coverage (100% lines, 99.6% branches) and mutants (90%, control 85%) pass | release 1.0 sign-off, a92b458 |
-| resets and accesses | interface description, Where requests meet | release 1.0 fails bench test `reset_crossings` (a served ID read returns 0; overlapped resets put the handshake one access out of step); the ECO 1 RTL passes it, with coverage 100% lines, 99.63% branches and mutants 90%, control 85% | `signoff run signoff/cpmd_eco1.toml --only lock,design,bench,coverage,mutants` on the ECO 1 patches (runs/eco1.rst) |
+| resets and accesses | interface description, Where requests meet | release 1.0 fails bench test `reset_crossings` (a served ID read returns 0; overlapped resets put the handshake one access out of step); the ECO 1 RTL passes it, with coverage 100% lines, 99.63% branches and mutants 90%, control 85% | `signoff run signoff/cpmd_eco1.toml --only lock,design,bench,coverage,mutants` on the ECO 1 patches, 4fe09f8 (runs/eco1.rst) |
 
 ## What is closed and what is open
 
@@ -143,9 +145,9 @@ ECO 1 RTL (signoff/cpmd_eco1.toml), runs that bench at 64 lanes and the
 four-state simulation after reset on it, takes the flow through placement, checks the placed floorplan and
 scan targets (flow/check_floorplan.py), and runs `signoff --early` on the
 placed database. A run from a fresh clone with an empty HOME passed in
-1,705 s (28 minutes) at commit ce5cf45, the release commit, with no other
-run on the machine; earlier, 2,740 s at fdb898d beside the clean-checkout
-`make signoff` at low priority.
+2,880 s (48 minutes) at commit 4fe09f8, beside a rebuild of release 1.0 and
+an ECO 1 trial; at the release commit ce5cf45 it took 1,705 s with no other
+run on the machine.
 
 | command | what it does |
 |---|---|
