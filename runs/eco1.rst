@@ -169,4 +169,9 @@ violations and 0 antenna nets after two antenna rounds (734 and 504 s). The
 final stage's first round took 5,961 s (detailed route 2,305 s, antenna
 passes 2,200 and 580 s) and read setup -0.117 ns, TNS -0.838 ns and 169 slew
 pins on its own extraction, against -0.035 ns and 194 pins in release 1.0's
-first round.
+first round. The second round took 3,868 s (detailed route 2,391 s, 0
+violations; one antenna pass of 785 s) and read setup -0.026 ns, TNS -0.055
+ns, hold +0.007 ns at the fast corner and 10 slew pins, where release 1.0's
+second round read +0.237 ns, +0.033 ns and 14 pins. The stage had started
+its third round when the runs were stopped; it resumes after round 2, and
+whether the five rounds close this layout is not known.

@@ -99,6 +99,7 @@ release 1.0 (round 5)  a92b458   sign-off      +0.112     0          +0.057  -- 
 rebuild 2, grt         39a54af   global route  +0.060     0          +0.065  0         --     --              eco1.rst
 rebuild 2, route       39a54af   detail route  --         --         --      --        0      --              eco1.rst
 rebuild 2, round 1     39a54af   routed ECO    -0.117     -0.838     +0.007  --        0      --              eco1.rst
+rebuild 2, round 2     39a54af   routed ECO    -0.026     -0.055     +0.007  --        0      --              eco1.rst
 eco 1a (stand-in)      see rec.  routed ECO    --         --         --      --        303    --              eco1.rst
 eco 1b (stand-in)      4fe09f8   routed ECO    --         --         --      --        869    --              eco1.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
