@@ -3,7 +3,8 @@
 # Check the settings
 foreach name {ECO1_BASE ECO1_DIR ECO1_LOG ECO1_REGISTERS ECO1_THREADS ECO1_SDC_DIR ECO1_RULE_NETS SCRIPTS_DIR FILL_CELLS
               CORNERS RCX_RULES CPMD_ECO_RCX_slow CPMD_ECO_RCX_fast CPMD_ECO_CUT_OHMS CPMD_ECO_LAYERS
-              CPMD_ECO_CLOCK_LAYERS CPMD_ECO_ADJUSTMENT CPMD_ECO_ROUTE_ITERATIONS CPMD_ECO_ANTENNAS} {
+              CPMD_ECO_CLOCK_LAYERS CPMD_ECO_ADJUSTMENT CPMD_ECO_ROUTE_ITERATIONS CPMD_ECO_ANTENNAS
+              ECO1_SPLIT_PINS ECO1_SPLIT_BUFFER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 970 "Reset ECO: $name is not set."
   }
@@ -379,6 +380,137 @@ eco1_note "cells: [llength $ties] tie cells added, [llength $removed_cells] cell
 cpmd_check_net_names $block
 eco1_step "tying the reset pins"
 
+# Split the net of the named load pins (ECO1_SPLIT_PINS, or none)
+# Sign-off of the base read these pins over the slew limit at the slow
+# corner (see eco/eco1/layout.mk). They are the loads of one long net;
+# a buffer (ECO1_SPLIT_BUFFER) on a run of filler sites at the mean of
+# the net's loads takes every load, diodes included, and the old driver
+# then drives the buffer alone. Both nets are routed with the others.
+set split {}
+if {$::env(ECO1_SPLIT_PINS) ne "none"} {
+  set split_net {}
+  foreach pin $::env(ECO1_SPLIT_PINS) {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin [expr {$slash + 1}] end]] eq "NULL"} {
+      utl::error FLW 981 "Reset ECO: the design has no pin $pin."
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || ($split_net ne "" && $net ne $split_net)} {
+      utl::error FLW 982 "Reset ECO: the pins of ECO1_SPLIT_PINS are not on one net."
+    }
+    set split_net $net
+  }
+  set driver [$split_net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$split_net getBTerms]] > 0 || [$split_net getNonDefaultRule] ne "NULL"} {
+    utl::error FLW 983 "Reset ECO: net [$split_net getName] has no cell driver, or a port, or a non-default rule."
+  }
+  set loads {}
+  set sx 0.0
+  set sy 0.0
+  set gates 0
+  foreach iterm [$split_net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lappend loads $iterm
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      set box [$iterm getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr gates
+    }
+  }
+  set buffer_master [$db findMaster $::env(ECO1_SPLIT_BUFFER)]
+  if {$buffer_master eq "NULL" || $gates == 0} {
+    utl::error FLW 984 "Reset ECO: no master $::env(ECO1_SPLIT_BUFFER), or no load on [$split_net getName]."
+  }
+  set px [expr {round($sx / $gates)}]
+  set py [expr {round($sy / $gates)}]
+  # The nearest run of fillers, within 40 um of the mean, as wide as the
+  # buffer
+  set width [$buffer_master getWidth]
+  set by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box yMin] + $row_height / 2 - $py) <= $reach && [dict exists $rows [$box yMin]]} {
+      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set best {}
+  dict for {row_y pieces} $by_row {
+    set origin [lindex [[dict get $rows $row_y] getOrigin] 0]
+    set run_start -1
+    set run_end -1
+    set runs {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+      lassign $piece x0 x1
+      if {$x0 == $run_end} {
+        set run_end $x1
+      } else {
+        if {$run_start >= 0} {
+          lappend runs [list $run_start $run_end]
+        }
+        set run_start $x0
+        set run_end $x1
+      }
+    }
+    if {$run_start >= 0} {
+      lappend runs [list $run_start $run_end]
+    }
+    foreach run $runs {
+      lassign $run x0 x1
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      set x [expr {$origin + round(double($px - $width / 2 - $origin) / $site_width) * $site_width}]
+      set x [expr {max($x0, min($x, $x1 - $width))}]
+      set cost [expr {abs($x + $width / 2 - $px) + abs($row_y + $row_height / 2 - $py)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row_y $x]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 985 "Reset ECO: no run of fillers $width units wide within 40 um of the loads of [$split_net getName]."
+  }
+  lassign $best cost row_y x
+  foreach piece [dict get $by_row $row_y] {
+    lassign $piece x0 x1 filler
+    if {$x0 < $x + $width && $x1 > $x} {
+      odb::dbInst_destroy $filler
+      incr removed_fill
+    }
+  }
+  set row [dict get $rows $row_y]
+  set cell [odb::dbInst_create $block $buffer_master eco1_split_buffer]
+  $cell setOrient [$row getOrient]
+  $cell setLocation $x $row_y
+  $cell setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block eco1_split_net]
+  $new_net setSigType [$split_net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $split_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $new_net
+    }
+  }
+  dict set changed_nets [$split_net getName] $split_net
+  dict set changed_nets [$new_net getName] $new_net
+  set split [list $cell $x $row_y [lmap iterm $loads {set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]]
+  eco1_note [format "split: %s (%s) at %.2f %.2f um, %.1f um from the mean of the loads of %s, takes its %d loads: %s" \
+    [$cell getName] [$buffer_master getName] [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}] \
+    [expr {$cost / double($dbu)}] [$split_net getName] [llength $loads] [join [lindex $split 3] ", "]]
+}
+
 # Legalize the tie cells alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -400,7 +532,10 @@ for {set index 0} {$index < [llength $ties]} {incr index} {
     incr moved
   }
 }
-eco1_note "placement: $moved tie cells moved by the legalizer"
+if {$split ne "" && [[lindex $split 0] getLocation] ne [lrange $split 1 2]} {
+  incr moved
+}
+eco1_note "placement: $moved tie and split cells moved by the legalizer"
 eco1_step "legalizing"
 
 # Drop the wires of the changed nets and of the nets of a non-default rule
@@ -568,6 +703,16 @@ foreach flop $flops {
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
       || [[$driver getMTerm] getName] ne "HI"} {
     lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is not on a tie-high net"
+  }
+}
+if {$split ne ""} {
+  set cell [lindex $split 0]
+  foreach name [lindex $split 3] {
+    set slash [string last / $name]
+    set net [[[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [[$net getFirstOutput] getInst] ne $cell} {
+      lappend failures "$name is not driven by [$cell getName]"
+    }
   }
 }
 set listed [lmap flop $flops {set name "[[lindex $flop 0] getName]/[[[lindex $flop 1] getMTerm] getName]"}]

@@ -10,6 +10,19 @@ ECO1_THREADS = 8
 # database did) or keep (their wires stay)
 ECO1_RULE_NETS = route
 
+# Load pins over the slew limit on the base, whose net the ECO splits with
+# a buffer at the mean of its loads (or none)
+# Sign-off of the base, `signoff run signoff/cpmd.toml --only
+# electrical,slack` on rebuild 2's final database, read three pins over
+# 0.5 ns at the slow corner, all loads of one reset net:
+# fanout_tree_rst_n_0_14142/A 0.609 ns, fanout_tree_rst_n_0_9137/A
+# 0.5865 ns and the diode beside the second. The final stage's third and
+# fourth rounds each put a buffer halfway on this net; its driver now
+# stands at (232.8, 783.4) um, south of the SRAMs' rows, and its loads lie
+# 356 um apart in the channel between the rows, about 430 um north.
+ECO1_SPLIT_PINS = fanout_tree_rst_n_0_14142/A fanout_tree_rst_n_0_9137/A
+ECO1_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
+
 # Registers that lose their asynchronous reset, named as in the RTL
 ECO1_REGISTERS = u_registers.core_rdata[31:0] u_apb.capture_address[11:2] u_apb.capture_write \
 	u_apb.capture_wdata[1:0] u_apb.u_core_reset_sync.stage[1:0] u_registers.u_apb_reset_sync.stage[1:0]
@@ -44,6 +57,7 @@ $(ECO1_DIR)/6_final.odb: $(RESULTS_DIR)/6_final.odb $(ECO1_SDC) $(ECO1_INPUTS)
 	mkdir -p $(ECO1_DIR)/logs
 	ECO1_BASE=$< ECO1_DIR=$(ECO1_DIR) ECO1_LOG=$(ECO1_DIR)/logs/eco1.log ECO1_THREADS=$(ECO1_THREADS) \
 		ECO1_REGISTERS="$(ECO1_REGISTERS)" ECO1_SDC_DIR=$(ECO1_DIR)/constraints ECO1_RULE_NETS=$(ECO1_RULE_NETS) \
+		ECO1_SPLIT_PINS="$(ECO1_SPLIT_PINS)" ECO1_SPLIT_BUFFER=$(ECO1_SPLIT_BUFFER) \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=eco1 LOG_DIR=$(ECO1_DIR)/logs \
 		|| { rm -f $@; exit 1; }
 
@@ -79,10 +93,14 @@ eco1-scan-shift: eco1-gds
 # flow/views.mk reads the SDC from constraints/ in the folder that make runs
 # in, so the views are made in a folder whose constraints/ is the ECO's
 # copy and whose flow/ and eco/ are the checkout's.
+# That make names another ECO1_DIR, so that this file's rules for the
+# ECO's own results (the constraint copies, whose sources would be the
+# tree's constraints/, and 6_final.odb, whose source would be itself) name
+# nothing that the views use.
 ECO1_VIEWS_TREE = $(ECO1_DIR)/views_tree
 ECO1_VIEWS_MAKE = $(MAKE) --no-print-directory -C $(ECO1_VIEWS_TREE) -f $(CURDIR)/Makefile BUILD_DIR=$(BUILD_DIR) \
 	DESIGN_JSON=$(DESIGN_JSON) RESULTS_DIR=$(ECO1_DIR) VIEWS_DIR=$(ECO1_DIR)/views \
-	VIEWS_WORK=$(ECO1_DIR)/views_work VIEWS_AFTER=
+	VIEWS_WORK=$(ECO1_DIR)/views_work VIEWS_AFTER= ECO1_DIR=$(ECO1_VIEWS_TREE)/no_eco
 
 $(ECO1_VIEWS_TREE): | $(ECO1_SDC)
 	mkdir -p $@
