@@ -12,13 +12,16 @@ their west and east ends. The ports and registers are given in the interface
 description, and the function and its timing in the specification.
 
 Each figure below names the run it comes from, as listed in the run table
-(Runs). The final layout is release 1.0, which ``make signoff`` built
-from a clean checkout of commit a92b458: the route stage, then five rounds
-of the routed ECO (runs/clean_1.rst). Its sign-off runs, with and without
-the release bars, read SIGNOFF PASS: setup and hold are met at every corner
-and mode, and no pin is over a slew, capacitance or fanout limit. Figures
-from trials 8, 12 and 15 and from finals 16, 16g, 17b and 18c describe
-those development layouts only.
+(Runs). The final layout is release 1.1: release 1.0's flow built again
+from its stage inputs (rebuild 2: the route stage, then five rounds of the
+routed ECO), then ECO 1, which ties the reset pins of the held crossing
+data and both reset flags high and splits one slow reset net with a buffer
+(eco/eco1, runs/eco1.rst). Its sign-off (signoff/cpmd_eco1.toml) reads
+SIGNOFF PASS: setup and hold are met at every corner and mode, and no pin
+is over a slew, capacitance or fanout limit. Release 1.0 (runs/clean_1.rst)
+has the same ports, pins and outline, but the reset-crossing faults that
+ECO 1 mends. Figures from trials 8, 12 and 15 and from finals 16, 16g, 17b
+and 18c describe those development layouts only.
 
 Clocks and resets
 -----------------
@@ -70,10 +73,10 @@ Clock latency
 Insertion is counted from the block's clock pins, the delay of the
 ``sky130_fd_sc_hd__buf_2`` driver model into the root included, so balance
 your tree to the pin and do not count that driver again. The figures are
-flow/check_clock_tree.py's on release 1.0 with its extracted parasitics
+flow/check_clock_tree.py's on release 1.1 with its extracted parasitics
 (``func`` and ``shift`` alike); insertion and skew are within their limits
 of 3.5 ns and 0.6 ns at every corner, and no pin of the tree is over 0.5 ns
-of slew (worst 0.436 ns at the slow corner). The routed ECO balanced the
+of slew (worst 0.450 ns at the slow corner). The routed ECO balanced the
 tree again on its extraction of the routed wires, and two of its rounds put
 a trunk inverter and a tap buffer on other cells (specification, section
 Clock trees):
@@ -81,12 +84,12 @@ Clock trees):
 =============  =========  ================  =========  ==================
 clock, corner  earliest   latest            skew       SRAM clock pins
 =============  =========  ================  =========  ==================
-core_clk, ss   2.732 ns   3.316 ns          0.584 ns   2.880 to 3.131 ns
-core_clk, tt   1.595      1.880             0.286      1.677 to 1.786
-core_clk, ff   1.123      1.297             0.174      1.171 to 1.240
-pclk, ss       0.662      0.671             0.009      --
-pclk, tt       0.378      0.385             0.007      --
-pclk, ff       0.262      0.268             0.006      --
+core_clk, ss   2.720 ns   3.294 ns          0.573 ns   2.882 to 3.127 ns
+core_clk, tt   1.585      1.886             0.300      1.679 to 1.786
+core_clk, ff   1.115      1.311             0.196      1.167 to 1.241
+pclk, ss       0.664      0.670             0.007      --
+pclk, tt       0.380      0.385             0.005      --
+pclk, ff       0.263      0.268             0.004      --
 =============  =========  ================  =========  ==================
 
 Port budgets
@@ -302,16 +305,16 @@ inside the die edge, so your met5 must reach across the margin of the block
 to each end. ``make check-power-sources`` compares the feed points in the
 sign-off configuration with the final database.
 
-The workload draws 115 mW at the typical corner (release 1.0 sign-off), about
+The workload draws 115 mW at the typical corner (release 1.1 sign-off), about
 64 mA on each rail at 1.8 V, so each feed point carries about 0.5 mA on
 average. Each SRAM counts 4 mW in the drop analysis.
 
 =====  ==============================================  ========================  ===============
 rail   run                                             feed                      static drop
 =====  ==============================================  ========================  ===============
-VDD    release 1.0 sign-off IR check                   both ends of each met5    0.35% (6.21 mV)
+VDD    release 1.1 sign-off IR check                   both ends of each met5    0.35% (6.23 mV)
                                                        strap
-VSS    release 1.0 sign-off IR check                   both ends of each met5    0.34% (6.15 mV)
+VSS    release 1.1 sign-off IR check                   both ends of each met5    0.34% (6.17 mV)
                                                        strap
 =====  ==============================================  ========================  ===============
 
@@ -336,12 +339,12 @@ incremental route, when every route of the stage so far has left at most 10
 gcells over capacity. After detailed routing, up to three more rounds insert
 diodes where the routed wires break the rule, and each round routes the
 changed nets again. The routed ECO repeats the second kind after its own
-detailed route. Release 1.0 holds 2,292 diodes
-(``sky130_fd_sc_hd__diode_2``); the ECO's first round, whose route of every
-net left 311 nets over the ratio, took them to none in three passes, its
-second and third rounds needed one and two passes, and the routes of the
-fourth and fifth left none (runs/clean_1.rst). The sign-off antenna check
-finds none.
+detailed route. Release 1.1 holds 2,356 diodes
+(``sky130_fd_sc_hd__diode_2``); the first round of its routed ECO, whose
+route of every net left 312 nets over the ratio, took them to none in
+three passes, the second round needed one pass, the routes of the third to
+fifth left none, and so did ECO 1's route (runs/eco1.rst). The sign-off
+antenna check finds none. Release 1.0 held 2,292 (runs/clean_1.rst).
 
 Scan and test
 -------------
@@ -393,8 +396,11 @@ the GDS stage, into one folder of the build, ``build/views``. Each view has
 a log under ``build/views/logs`` whose first line is the command that wrote
 it. You rebuild them with ``make views`` and read each one back with
 ``make check-views``. Both run after ``make gds`` and together take about
-eleven minutes on two threads (views 8); ``make signoff`` wrote them from
-release 1.0 and every read-back check passed (runs/clean_1.rst).
+eleven minutes on two threads (views 8). The views of release 1.1 come
+from ``make eco1-views`` (``make eco1-check-views`` reads them back), which
+writes the same files from ECO 1's results into ``build/eco1/views``, with
+the ECO's constraints; ``make eco1-signoff`` wrote them and every read-back
+check passed (12 of 12, runs/eco1.rst).
 
 ======================================  ==========================================================
 file                                    contents

@@ -671,7 +671,9 @@ and those of ``clock_tap_91`` (the third correlator's registers) first, at
 round puts that tap's ``clkbuf_16`` on a ``buf_8``, which takes its sinks to
 2.755 to 2.969 ns and leaves the tree at 3.297 ns and 0.567 ns (final
 18c, runs/eco_18.rst). Release 1.0, the same flow from a clean checkout,
-reads 3.316 ns and 0.584 ns at the slow corner (runs/clean_1.rst).
+reads 3.316 ns and 0.584 ns at the slow corner (runs/clean_1.rst), and
+release 1.1, a second build of that flow with ECO 1 on it, 3.294 ns and
+0.573 ns (runs/eco1.rst).
 
 ==============================  ========  ============================
 part                            budget    latest path, final 16 (ns)

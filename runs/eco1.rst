@@ -153,9 +153,31 @@ ns of its 6.4 ns. Its other figures are those of the stand-in, before the
 final stage's rounds: func setup -0.034 ns and 255 slew pins at the slow
 corner, hold +0.072 ns at the fast one.
 
-Not run: the ECO on release 1.0's final database, its timing and GDS on the
-final layout, the own checks on it, and ``signoff run
-signoff/cpmd_eco1.toml``.
+Eco 1c ran the script as committed at 4fe09f8 (``ECO1_RULE_NETS = route``,
+6 threads) on the database that rebuild 2's second final-stage round wrote
+(6_1_fill.odb after round 2), the state from which the stage's third round
+starts. The 49 ties took 75 filler cells' sites, none moved in
+legalization, one reset buffer went (``load_slew58602``), and the 53
+changed nets and the 356 trunk and tap nets, these on their kept guides,
+routed with 0 violations after the first pass (detailed route 793 s; no
+pin-access retry). No net broke an antenna rule, and the whole run took
+1,095 s. Its timing is the round's own: func setup -0.024 ns and 10 slew
+pins at the slow corner, hold +0.007 ns at the fast one, where the round
+read -0.026 ns and 10 pins; the ``presetn`` bound reads +5.330 ns slow and
++6.087 ns fast.
+
+``signoff run signoff/cpmd_eco1.toml --only`` with every group but bench,
+coverage, mutants, rebuilt, levels, faults and record (5 cores, 2,727 s)
+on eco 1c: lock, design, size, structure, placement, equiv, antenna, frozen,
+crossings, grid, parasitics, corners, power, exceptions, clocks,
+constrained, sdc, routing, macros, gatesim, ir, rtl, lvs and drc pass.
+slack and electrical fail on the round's own figures above (-0.024285 ns
+at ``u_trellis/u_acs/g_destination[12].u_state/metric[11]``, 10 slew pins,
+worst 0.5368 ns), which the stage's rounds 3 to 5 work on, and goals
+cannot be judged without the bench. The hand-off views written from eco
+1c's results read back 12 of 12 checks, once the views' make was given an
+ECO folder of its own (the views tree's constraints/ is the ECO's copy,
+so the ECO's rule for that copy took it as its own source and removed it).
 
 Rebuild 2
 ---------
@@ -172,6 +194,60 @@ pins on its own extraction, against -0.035 ns and 194 pins in release 1.0's
 first round. The second round took 3,868 s (detailed route 2,391 s, 0
 violations; one antenna pass of 785 s) and read setup -0.026 ns, TNS -0.055
 ns, hold +0.007 ns at the fast corner and 10 slew pins, where release 1.0's
-second round read +0.237 ns, +0.033 ns and 14 pins. The stage had started
-its third round when the runs were stopped; it resumes after round 2, and
-whether the five rounds close this layout is not known.
+second round read +0.237 ns, +0.033 ns and 14 pins. The stage was stopped in its third round
+and resumed after round 2 in a later session (flow/eco_state.tcl). Rounds
+3, 4 and 5 took 1,926, 1,685 and 1,467 s (detailed route 1,490, 741 and 709
+s, 0 violations, no antenna net) and read setup +0.066, +0.026 and +0.075
+ns at the slow corner, hold +0.048, +0.054 and +0.056 ns at the fast one,
+and 3, 4 and 3 slew pins on their own extraction. The final database was
+written at 08:04 UTC and the GDS and picture at 08:24, about 1 h 50 min
+after the resumption.
+
+``signoff run signoff/cpmd.toml --only electrical,slack -j 4`` on
+rebuild 2's final database: slack passes (setup +0.0746 ns, hold +0.0563
+ns), electrical fails on three pins at the slow corner, all loads of one
+reset net, ``net66963``: ``fanout_tree_rst_n_0_14142/A`` 0.609 ns,
+``fanout_tree_rst_n_0_9137/A`` 0.5865 ns and the diode ``ANTENNA_434``
+beside the second (0.585 ns). The third and fourth rounds had each put a
+buffer halfway on this net; its driver stands at (232.8, 783.4) um, south
+of the SRAMs, and its loads lie 356 um apart in the channel between the
+SRAM rows, about 430 um north. Rebuild 2 on its own is therefore not
+signed off.
+
+Release 1.1
+-----------
+
+``make eco1-gds`` at commit f49ea81 on rebuild 2's final database (8
+threads, 17 min 57 s with the GDS merge): 49 ties and the split buffer
+``eco1_split_buffer`` (``buf_8`` at 300.38, 1204.96 um, taking the three
+loads of ``net66963``), one reset buffer removed, none moved by the
+legalizer; 55 changed nets and 356 trunk and tap nets (on their kept
+guides) routed with 0 violations in one pass (689 s), no antenna net. Its
+own timing: func setup +0.075 ns slow, hold +0.056 ns fast, no pin over a
+limit at either corner, ``presetn`` bound +5.331 ns slow and +6.087 ns fast.
+
+Own checks (``make -k check-cases check-floorplan
+eco1-check-clock-tree-final eco1-check-power-sources eco1-scan-shift
+eco1-check-views``, with ``make eco1-reset-x`` before): all pass. Clock
+tree: ``core_clk`` insertion 3.294 ns and skew 0.573 ns slow (1.886 and
+0.300 typical, 1.311 and 0.196 fast), tree slew worst 0.450 ns; scan shift
+through the 8 chains of the ECO netlist in 620 s; feed points equal
+signoff/cpmd_power.toml; views 12 of 12.
+
+``signoff run signoff/cpmd_eco1.toml -j 6 --record`` (09:30 to 10:10 UTC):
+``SIGNOFF PASS cpmd_eco1: 30 passed; not applicable: rebuilt, levels,
+faults, record``; it wrote the run's figures to runs/signoff.csv.
+``signoff run signoff/cpmd_eco1.toml --release -j 6`` (10:15 to 11:39 UTC):
+``SIGNOFF PASS cpmd_eco1: 31 passed; not applicable: rebuilt, levels,
+faults``. Figures: setup +0.0746 ns (func, slow), +3.187 typical, +4.182
+fast; hold +0.0564 ns (fast), +0.142 typical, +0.338 slow; worst slew
+0.4936 ns slow (``u_trellis/wire60909/A``); worst capacitance 24.61 of 27.56
+fF; clock-pin slew 123.7 ps typical; IR drop VDD 0.346% (6.23 mV), VSS
+0.343% (6.17 mV); power 114.73 mW; 2,356 diodes, no antenna net; DRC and
+LVS clean; synthesis 105,210 cells; coverage 100% lines, 99.63% branches;
+mutants 90%, control 85%.
+
+Correction to the Layout section above: synthesis of the patched RTL is
+not equal to release 1.0's apart from the 49 flops. Its mapping differs
+(105,210 cells against 105,342); sign-off's equiv and rtl checks judge the
+ECO's final netlist against it and the RTL, and pass.

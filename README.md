@@ -11,11 +11,23 @@ records. An APB slave on a 25 MHz clock gives control and readout.
 
 ![routed layout](doc/images/cpmd_routed.png)
 
-The picture is release 1.0, the signed-off block, as a clean checkout built
-it (met2 to met4 wires of the top level, drawn by flow/layout_picture.py):
-SRAMs in two rows along the north edge, the channel between them, and the
-south band laid out by units (correlators at the sides, lanes round the ACS
-in the middle, APB at the south-west corner).
+The picture is release 1.1, the signed-off block (met2 to met4 wires of
+the top level, drawn by flow/layout_picture.py): SRAMs in two rows along
+the north edge, the channel between them, and the south band laid out by
+units (correlators at the sides, lanes round the ACS in the middle, APB at
+the south-west corner).
+
+**Release 1.1 reads SIGNOFF PASS.** It is release 1.0's flow built again
+from its stage inputs (rebuild 2, commit 39a54af) with ECO 1 on its final
+database (`make eco1-gds` at commit f49ea81). `signoff run
+signoff/cpmd_eco1.toml -j 6 --record` read `SIGNOFF PASS cpmd_eco1: 30
+passed` and `signoff run signoff/cpmd_eco1.toml --release` read `SIGNOFF
+PASS cpmd_eco1: 31 passed`, both on that build at commit f49ea81; every
+own check of `make eco1-signoff` passed. Setup +0.075 ns (slow), hold
++0.056 ns (fast), no pin over a limit, IR drop 0.35%, DRC, LVS and
+antennas clean. Record: runs/eco1.rst, section Release 1.1. The targets
+table below still gives release 1.0's figures except where a row names
+release 1.1; release 1.1's are in runs/eco1.rst and runs/signoff.csv.
 
 **Release 1.0 reads SIGNOFF PASS.** In a fresh clone with an empty build
 folder, `make signoff` rebuilt every stage from committed files (synthesis
@@ -41,28 +53,21 @@ figures are within 0.03 ns of the release's in slack, within 0.02 ns in
 clock insertion and skew, and within 0.1% in power, IR drop, cell area and
 wire length (runs/clean_1.rst).
 
-**ECO 1 (reset crossings) is not laid out or signed off.** Release 1.0
-mishandles accesses that meet a reset of the other clock domain: a read that
-the core has served ends OKAY with data 0 when `core_rst_n` falls 1 to 3
-`pclk` cycles before the access ends, and after `presetn` overlaps
-`core_rst_n`, an access refused in core reset is carried out later and every
-later access returns the data of the one before (runs/eco1.rst). ECO 1 mends
-this on release 1.0's layout. The frozen RTL, testbench, SDC and flow stay
-as they are, and make applies the patches in eco/eco1 to copies under
+**ECO 1 (reset crossings) is laid out and signed off as release 1.1.**
+Release 1.0 mishandles accesses that meet a reset of the other clock
+domain: a read that the core has served ends OKAY with data 0 when
+`core_rst_n` falls 1 to 3 `pclk` cycles before the access ends, and after
+`presetn` overlaps `core_rst_n`, an access refused in core reset is carried
+out later and every later access returns the data of the one before
+(runs/eco1.rst). ECO 1 mends this. The frozen RTL, testbench, SDC and flow
+stay as they are, and make applies the patches in eco/eco1 to copies under
 build/eco1: the held crossing data and both reset flags lose their reset,
-and `presetn` gets a 6.4 ns bound to the core's flag. On the patched RTL the
-lock, design, bench, coverage and mutants groups of signoff/cpmd_eco1.toml
-pass, and its new bench test `reset_crossings` fails on the frozen RTL. The
-layout part, eco/eco1/eco.tcl (a tie cell on the reset or set pin of each of
-the 49 flops, then a route of the changed nets), ran clean up to global
-route on databases of a rebuild, but its detailed route on the rebuild's
-route-stage database stopped at 303 violations with the clock trunk nets
-routed again, and ended at 869, all on trunk nets, with them kept. On that
-stand-in the new `presetn` bound has +5.334 ns of slack. It has not run on
-release 1.0's final database, which a rebuild reaches only after about 11
-hours of run time, so `make eco1-signoff` has not run. Release 1.0 stays the
-signed-off layout, with these faults. The ECO 1 figures come from commit
-4fe09f8.
+and `presetn` gets a 6.4 ns bound to the core's flag (+5.331 ns of slack
+at the slow corner on release 1.1). eco/eco1/eco.tcl ties the 49 reset or
+set pins high with `conb_1` cells on filler sites, splits the one reset
+net that rebuild 2 left over the slew limit with a buffer, and routes the
+changed nets. Rebuild 2 on its own is not signed off (three slew pins on
+that net). Release 1.0 stays in the records with these faults.
 
 **RTL freeze.** The RTL is frozen at commit cecbb38. Later RTL changes need a
 reason from a report, a review or a failing test, and are made as patches in
@@ -118,10 +123,8 @@ release database by `make signoff` and read back (`make check-views`: 12 of
 
 Open:
 
-- ECO 1 (reset crossings) has no routed layout and no sign-off: its
-  detailed route has not come out clean on a full-size database, and it has
-  not run on release 1.0's final database. Release 1.0 has the three faults
-  that it mends (runs/eco1.rst). Design review RC2 (a stopped `core_clk` at
+- Release 1.0 has the three reset-crossing faults that ECO 1 mends in
+  release 1.1 (runs/eco1.rst). Design review RC2 (a stopped `core_clk` at
   the release of `core_rst_n`) is met by a rule in the interface
   description, not by logic.
 - The route stage does not repeat run to run at its pinned thread count:
@@ -130,8 +133,8 @@ Open:
   detailed route took 7,497 s against 2,599 s in development. Release 1.0
   is the layout that the clean build made; a rebuild may reach another
   layout, and whether it closes is not known until its rounds have run.
-- core_clk skew at the slow corner is 0.584 ns against the 0.6 ns limit
-  (own check on release 1.0), a margin of 16 ps.
+- core_clk skew at the slow corner is 0.573 ns against the 0.6 ns limit
+  (own check on release 1.1; 0.584 ns on release 1.0), a margin of 27 ps.
 - The cell count is 2.8 times the planned estimate. Six mutants survive the
   default draw, each with its reason in runs/mutants.rst.
 
@@ -170,7 +173,7 @@ run on the machine.
 | `make eco1-rtl`, `make eco1-constraints` | copies of the RTL, testbench and SDC under build/eco1 with the ECO 1 patches applied |
 | `make eco1-bench`, `make eco1-bench-lanes64`, `make eco1-reset-x` | `bench`, `bench-lanes64` and `reset-x` on the ECO 1 copies |
 | `make eco1-synth` | synthesis of the ECO 1 RTL (sign-off's netlist for equivalence) |
-| `make eco1-gds` | release 1.0's GDS, then eco/eco1/eco.tcl on its final database: tie cells, routing, extraction, timing report, GDS |
+| `make eco1-gds` | the base GDS, then eco/eco1/eco.tcl on its final database: tie cells, the split buffer, routing, extraction, timing report, GDS (release 1.1) |
 | `make eco1-signoff` | the own checks on the ECO 1 database, then `signoff run signoff/cpmd_eco1.toml` |
 
 Builds go to build/, which is best made a link to a scratch folder. Nothing
