@@ -102,6 +102,11 @@ rebuild 2, round 1     39a54af   routed ECO    -0.117     -0.838     +0.007  -- 
 rebuild 2, round 2     39a54af   routed ECO    -0.026     -0.055     +0.007  --        0      --              eco1.rst
 eco 1a (stand-in)      see rec.  routed ECO    --         --         --      --        303    --              eco1.rst
 eco 1b (stand-in)      4fe09f8   routed ECO    --         --         --      --        869    --              eco1.rst
+rebuild 2, round 3     39a54af   routed ECO    +0.066     0.000      +0.048  --        0      --              eco1.rst
+rebuild 2, round 4     39a54af   routed ECO    +0.026     0.000      +0.054  --        0      --              eco1.rst
+rebuild 2, round 5     39a54af   routed ECO    +0.075     0.000      +0.056  --        0      --              eco1.rst
+eco 1c (stand-in)      4fe09f8   routed ECO    -0.024     -0.047     +0.007  --        0      --              eco1.rst
+release 1.1            f49ea81   ECO 1         +0.0746    0          +0.0564 --        0      930,733         eco1.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -156,3 +161,6 @@ Eco 1a and 1b ran eco/eco1/eco.tcl on rebuild 2's route-stage database, a
 stand-in for release 1.0's final one, and were stopped with the violations
 given (1a with the clock trunk nets routed again, 1b with them kept; a
 later run of 1b at 8 threads ended its detailed route with the same 869).
+Eco 1c ran it on rebuild 2's second-round database, with that round's own
+figures. Release 1.1 is ECO 1 on rebuild 2's final database; its figures
+are sign-off's (SIGNOFF PASS; area: cell_area_um2).
