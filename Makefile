@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all macros synth floorplan place check-floorplan cts check-clock-tree grt check-clock-tree-routed \
 	route final gds clean check-power-sources \
-	model cases check-cases check-eco-state bench bench-lanes64 early ci reset-x scan-shift check-clock-tree-final signoff
+	model cases check-cases check-eco-state bench bench-lanes64 early ci reset-x scan-shift check-clock-tree-final signoff base-signoff
 
 all: place check-floorplan
 
@@ -110,18 +110,23 @@ scan-shift: gds
 reset-x:
 	python3 tb/run_reset_x.py --out $(BUILD_DIR)/reset_x
 
-# Everything from a clean checkout, then the sign-off command
-# The project's own checks run with -k, so that one that fails (trial 13:
-# the clock check on insertion and skew) does not keep the sign-off run
-# from its verdict; the target still fails if any of them failed.
-SIGNOFF_OWN_CHECKS = check-cases check-floorplan check-clock-tree-final check-power-sources scan-shift \
+# The delivered release from a clean checkout, then the sign-off command
+# The release is ECO 1 on the base's final database, so this builds the base
+# first (see eco/eco1/layout.mk).
+signoff: eco1-signoff
+
+# The base alone (release 1.0), with its own checks and configuration
+# The project's own checks run with -k, so that one that fails does not keep
+# the sign-off run from its verdict; the target still fails if any of them
+# failed.
+BASE_OWN_CHECKS = check-cases check-floorplan check-clock-tree-final check-power-sources scan-shift \
 	reset-x check-views
 
-signoff:
+base-signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=$$?; \
+	$(MAKE) --no-print-directory -k $(BASE_OWN_CHECKS) || status=$$?; \
 	signoff run signoff/cpmd.toml -j 8 || status=$$?; \
-	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off run failed (exit $$status)"; fi; \
+	if [ $$status -ne 0 ]; then echo "make base-signoff: an own check or the sign-off run failed (exit $$status)"; fi; \
 	exit $$status
 
 clean:

@@ -11,11 +11,11 @@ synth = "build/eco1/synth/flow/results/sky130hd/cpmd/base/1_2_yosys.v"
 odb = "build/eco1/6_final.odb"
 gds = "build/eco1/6_final.gds"
 
-# release 1.0's layout, which the ECO changes
+# the base's final layout, which the ECO changes
 [frozen]
 start = "build/flow/results/sky130hd/cpmd/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "The ECO ties the reset and set pins of the held crossing data and of both reset flags high on the signed-off layout, so the block keeps its ports, pin shapes, pin order and outline for the parent."
+reason = "The ECO ties the reset and set pins of the held crossing data and of both reset flags high on the base's final layout, so the block keeps its ports, pin shapes, pin order and outline for the parent."
 
 # modes
 [[mode]]

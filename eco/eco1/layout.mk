@@ -20,6 +20,8 @@ ECO1_RULE_NETS = route
 # fourth rounds each put a buffer halfway on this net; its driver now
 # stands at (232.8, 783.4) um, south of the SRAMs' rows, and its loads lie
 # 356 um apart in the channel between the rows, about 430 um north.
+# A base that the route stage lays out differently needs these pins read
+# again from its own electrical group.
 ECO1_SPLIT_PINS = fanout_tree_rst_n_0_14142/A fanout_tree_rst_n_0_9137/A
 ECO1_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 
