@@ -399,8 +399,8 @@ it. You rebuild them with ``make views`` and read each one back with
 eleven minutes on two threads (views 8). The views of release 1.1 come
 from ``make eco1-views`` (``make eco1-check-views`` reads them back), which
 writes the same files from ECO 1's results into ``build/eco1/views``, with
-the ECO's constraints; ``make eco1-signoff`` wrote them and every read-back
-check passed (12 of 12, runs/eco1.rst).
+the ECO's constraints. ``make signoff`` writes and reads them back too, and
+on release 1.1 every read-back check passed (12 of 12, runs/eco1.rst).
 
 ======================================  ==========================================================
 file                                    contents

@@ -78,13 +78,13 @@ and 3, copied out of the running build, with the round's slow-corner SPEF
 for every corner (so typical and fast are pessimistic; the final check
 reads 6_final.spef):
 
-=======  ==========  =========  =============  =====================================
-round    insertion   skew       worst tree     over 0.5 ns
+=======  ==========  =========  ==============  =====================================
+round    insertion   skew       worst tree      over 0.5 ns
          slow (ns)   slow (ns)  slew slow (ns)
-=======  ==========  =========  =============  =====================================
-2        3.420       0.503      0.5235         5 pins, all on the ``clock_trunk_1`` net
-3        3.427       0.585      0.476          none
-=======  ==========  =========  =============  =====================================
+=======  ==========  =========  ==============  =====================================
+2        3.420       0.503      0.5235          5 pins, all on the ``clock_trunk_1`` net
+3        3.427       0.585      0.476           none
+=======  ==========  =========  ==============  =====================================
 
 Round 3's trunk swap took the trunk net under the 0.5 ns tree-slew limit,
 as it did in development (0.65 to 0.37-0.45 ns), and made its branch
@@ -194,3 +194,92 @@ fast corner 0.006 ns more, core_clk skew at the slow corner 0.017 ns more
 (0.584 against 0.567) and insertion 0.019 ns more (3.316 against 3.297),
 diodes 2,292 against 2,258; IR drop, power, cell area and wire length
 within 0.1%. Every target of the README is met by both.
+
+Release 1.0 against the targets
+-------------------------------
+
+Until release 1.1, the README's targets table gave these figures. Each names
+the run that made it; "release 1.0 sign-off" is ``signoff run
+signoff/cpmd.toml --release`` on this build from a checkout of a92b458, and
+"own check" is the project's script as ``make signoff`` (now ``make
+base-signoff``) ran it on this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run, commit
+   * - throughput
+     - one symbol every 4 cycles
+     - ``bench_cycles_per_symbol`` = 4
+     - release 1.0 sign-off bench, a92b458
+   * - decision latency
+     - at most 2,600 cycles
+     - ``bench_latency_cycles`` = 2,574 (workload); the model's largest over 60 random sources is 2,583
+     - release 1.0 sign-off bench, a92b458; model/check_model.py, 5f8177c
+   * - core_clk setup, with OCV
+     - 12.8 ns, 0.38 ns uncertainty
+     - func: +0.112 ns slow (TNS 0), +3.179 typical, +4.177 fast. shift: +12.467 ns slow, +15.761 typical, +17.115 fast
+     - release 1.0 sign-off, a92b458
+   * - hold
+     - 0.05 ns uncertainty
+     - func: +0.335 ns slow, +0.156 typical, +0.057 fast; shift: +0.332 ns slow, +0.146 typical, +0.057 fast (scan inputs included)
+     - release 1.0 sign-off, a92b458
+   * - core_clk insertion and skew
+     - at most 3.5 ns and 0.6 ns
+     - final, extracted: insertion 3.316 ns slow, 1.880 typical, 1.297 fast; skew 0.584 ns slow, 0.286 typical, 0.174 fast; SRAM clock pins 2.880 to 3.131 ns slow
+     - own check flow/check_clock_tree.py on release 1.0, a92b458
+   * - pclk
+     - a tree with a buffer at the pin
+     - ``clkbuf_16`` at the pin, four leaves: insertion 0.671 ns slow, skew 0.009 ns
+     - own check on release 1.0, a92b458
+   * - clock slew
+     - 150 ps at the typical corner (sign-off), 0.5 ns on every tree pin
+     - sign-off clocks group passes (worst 119.2 ps typical); the own check's tree slew passes (worst 0.436 ns slow, ``clock_trunk_1_2_3/A``)
+     - release 1.0 sign-off and own check, a92b458
+   * - global routing
+     - no overflow
+     - release 1.0's route stage: no gcell over; the first ECO round's full global route: none over. Trial 15 (development): 4 gcells over by one track after the diodes
+     - release 1.0 route stage, 35aebe8 (stage inputs of fcf7a7a); grt 15, 00fce72
+   * - detailed routing, DRC
+     - clean
+     - router: 0 violations after every round; sign-off drc, lvs and routing pass
+     - release 1.0 sign-off, a92b458
+   * - antennas
+     - kit rule
+     - 0 nets (2,292 diodes)
+     - release 1.0 sign-off, a92b458
+   * - electrical
+     - Liberty and SDC limits
+     - no pin over at any corner: worst slew 0.4968 ns slow, 0.322 typical, 0.232 fast; worst capacitance 24.68 of 27.56 fF; port buffers pass
+     - release 1.0 sign-off, a92b458
+   * - port budgets
+     - smp 5.1, dec 6.4, APB 18 ns
+     - in the SDC; sign-off sdc and constrained pass
+     - release 1.0 sign-off, a92b458
+   * - starting utilization, aspect
+     - 45%, 1.6:1
+     - 45.0%, 1.597 (core 2,776.10 x 1,738.08 um); own check passes on release 1.0's placement
+     - flow/check_floorplan.py on release 1.0, a92b458; place 15, 00fce72
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 0.345% (6.21 mV), VSS 0.341% (6.15 mV), with the supplies fed at both ends of every met5 strap; 114.69 mW
+     - release 1.0 sign-off ir, a92b458
+   * - scan
+     - eight chains, clock gating
+     - eight chains of 919 to 920 flops; a shift through every chain of the final netlist passed (8 chains, 363 s)
+     - own check flow/scan_shift_sim.py on release 1.0, a92b458
+   * - macros
+     - eight 256x32
+     - eight, sign-off macros group passes
+     - release 1.0 sign-off, a92b458
+   * - size
+     - about 37,000 cells (estimate)
+     - 105,342 cells after synthesis at ``BM_LANES`` = 32 (101,130 logic cells, ceiling 111,000); the gap is in runs/synth_lanes.rst
+     - release 1.0 sign-off size, a92b458
+   * - coverage, mutants
+     - 90% lines and branches; 26 of 30 and 14 of 20
+     - sign-off coverage (100% lines, 99.6% branches) and mutants (90%, control 85%) pass
+     - release 1.0 sign-off, a92b458

@@ -82,7 +82,7 @@ final 15               00fce72   sign-off      -0.170     -0.932     +0.063  -- 
 eco 15 (stopped)       see rec.  routed ECO    --         --         --      --        1,014  --              trial_15.rst
 eco 16a (stopped)      72e8b5f   routed ECO    --         --         --      --        --     --              eco_16.rst
 final 16 (eco 16b)     a3737be   sign-off      -0.077     -0.425     +0.036  0         0      929,369         eco_16.rst
-eco 16c, 16d (stopped) see rec.  routed ECO    --         --         --      --        --     --              eco_16.rst
+eco 16c, 16d (stop.)   see rec.  routed ECO    --         --         --      --        --     --              eco_16.rst
 eco 16e (stopped)      9c8e65c   routed ECO    --         --         --      looped    --     --              eco_16.rst
 eco 16f (stopped)      9b7d992   routed ECO    --         --         --      --        16     --              eco_16.rst
 final 16g (eco 16g)    54aa595   sign-off      -0.147     -1.546     +0.037  --        0      930,178         eco_16.rst
@@ -106,7 +106,8 @@ rebuild 2, round 3     39a54af   routed ECO    +0.066     0.000      +0.048  -- 
 rebuild 2, round 4     39a54af   routed ECO    +0.026     0.000      +0.054  --        0      --              eco1.rst
 rebuild 2, round 5     39a54af   routed ECO    +0.075     0.000      +0.056  --        0      --              eco1.rst
 eco 1c (stand-in)      4fe09f8   routed ECO    -0.024     -0.047     +0.007  --        0      --              eco1.rst
-release 1.1            f49ea81   ECO 1         +0.0746    0          +0.0564 --        0      930,733         eco1.rst
+release 1.1            f49ea81   ECO 1         +0.0746    0          +0.056  --        0      930,733         eco1.rst
+clean 2                2547756   running       --         --         --      --        --     --              --
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -164,3 +165,6 @@ later run of 1b at 8 threads ended its detailed route with the same 869).
 Eco 1c ran it on rebuild 2's second-round database, with that round's own
 figures. Release 1.1 is ECO 1 on rebuild 2's final database; its figures
 are sign-off's (SIGNOFF PASS; area: cell_area_um2).
+Clean 2 is ``make signoff`` in a fresh clone of 2547756 with an empty build
+folder, begun at 15:58 UTC on 28 December 2026, which builds the base and
+then ECO 1 and judges release 1.1 in one run.
