@@ -107,7 +107,7 @@ rebuild 2, round 4     39a54af   routed ECO    +0.026     0.000      +0.054  -- 
 rebuild 2, round 5     39a54af   routed ECO    +0.075     0.000      +0.056  --        0      --              eco1.rst
 eco 1c (stand-in)      4fe09f8   routed ECO    -0.024     -0.047     +0.007  --        0      --              eco1.rst
 release 1.1            f49ea81   ECO 1         +0.0746    0          +0.056  --        0      930,733         eco1.rst
-clean 2                2547756   running       --         --         --      --        --     --              --
+clean 2, grt           2547756   global route  +0.004     0          +0.065  0         --     --              clean_2.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -167,4 +167,5 @@ figures. Release 1.1 is ECO 1 on rebuild 2's final database; its figures
 are sign-off's (SIGNOFF PASS; area: cell_area_um2).
 Clean 2 is ``make signoff`` in a fresh clone of 2547756 with an empty build
 folder, begun at 15:58 UTC on 28 December 2026, which builds the base and
-then ECO 1 and judges release 1.1 in one run.
+then ECO 1 and judges release 1.1 in one run (runs/clean_2.rst); its global
+route figures are the flow's own, as rebuild 2's.

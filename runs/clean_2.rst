@@ -1,0 +1,59 @@
+Clean-checkout build 2 (release 1.1 by make signoff)
+====================================================
+
+``make signoff`` in a fresh clone of commit 2547756, with build/ a link to
+an empty folder and an empty HOME. Since that commit the target builds the
+base, then ECO 1 on its final database, runs the own checks of ``make
+eco1-signoff`` and ``signoff run signoff/cpmd_eco1.toml -j 8``. It began
+at 15:58 UTC on 28 December 2026, beside one CI run (16:01 to 16:34).
+
+Stages
+------
+
+The flow writes a content hash of each stage's result beside its log. Up
+to detailed placement the results equal rebuild 2's, the build under
+release 1.1:
+
+=================  ==========  ======================  ======================
+stage              time (s)    hash, clean 2           hash, rebuild 2
+=================  ==========  ======================  ======================
+2_1_floorplan      16          e128f8cf3caecea1cae1    e128f8cf3caecea1cae1
+3_3_place_gp       734         a760f5a91cdb124bb4a5    a760f5a91cdb124bb4a5
+3_4_place_resized  279         145d64f9e879b657b4ac    145d64f9e879b657b4ac
+3_5_place_dp       89          06a9113bad16787d2762    06a9113bad16787d2762
+4_1_cts            179         9fe54de2d5727ceaaf84    10db86069a8639ce64b0
+5_1_grt            3,267       0e06180a88f42ef97beb    f24aa882365e5962afac
+=================  ==========  ======================  ======================
+
+The clock-tree stage's log is rebuild 2's line for line, times and paths
+aside, but its database differs. In global route the first difference is in repair_timing's
+progress table, a TNS of -10.0 ns against -9.9 at iteration 30, and from
+iteration 60 on the lines differ. The stage then ends elsewhere:
+
+========================  ============  ============
+global route              clean 2       rebuild 2
+========================  ============  ============
+setup WNS, slow corner    +0.004 ns     +0.060 ns
+hold WNS, fast corner     +0.065 ns     +0.065 ns
+gcells over capacity      0             0
+after antenna repair      2             2
+diodes                    1,694         1,732
+nets left over antenna    8             1
+pins over the slew limit  68            70
+========================  ============  ============
+
+Clean 2's worst setup path runs from
+``u_trellis/u_acs/g_destination[6].u_state/k5`` to ``tentative[0]`` of
+the same state (88 pins), the same path shape as rebuild 2's at
+``g_destination[0]``. The divergence comes before detailed routing, so a
+build of the same commit at the same thread counts reaches another layout
+from the clock-tree stage on; the route stage's own changes add to it.
+
+Status
+------
+
+At 17:58 UTC the route stage's detailed route was running. A session ends
+every run in it, so the build stops there unless it lasts. Its later stages
+resume from the last finished stage in the same build folder (and the final
+stage after its last finished round, flow/eco_state.tcl) when ``make
+signoff`` is run again in that clone.

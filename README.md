@@ -45,7 +45,10 @@ The record is runs/eco1.rst, section Release 1.1. Since commit 2547756,
 `make signoff` takes this whole path in one run: the base, ECO 1, its own
 checks and hand-off views, and `signoff run signoff/cpmd_eco1.toml`.
 One such run (clean 2) began at 15:58 UTC on 28 December 2026 in a fresh
-clone of that commit, and runs/runs.rst gives how far it has got.
+clone of that commit. Its placement equals rebuild 2's, but from the clock
+tree on it reaches another layout (global route setup +0.004 ns against
++0.060 ns), and it had reached detailed routing when this was written
+(runs/clean_2.rst).
 
 Release 1.0 (commit a92b458) is the frozen design without ECO 1. One run
 of what was then `make signoff` (now `make base-signoff`) from a clean
