@@ -49,11 +49,21 @@ the same state (88 pins), the same path shape as rebuild 2's at
 build of the same commit at the same thread counts reaches another layout
 from the clock-tree stage on; the route stage's own changes add to it.
 
+Route stage
+-----------
+
+The route stage took 4,487 s (rebuild 2: 3,698 s). Detailed routing on 12
+threads took 2,466 s and ended with 0 violations (rebuild 2: 2,431 s, 0).
+70 nets broke an antenna rule before repair (rebuild 2: 73), and three
+antenna rounds of 1,094, 465 and 434 s left 3, 1 and 1 (rebuild 2: two
+rounds, 4 and then 0). The net left over goes to the final stage, whose
+rounds repair antennas again.
+
 Status
 ------
 
-At 17:58 UTC the route stage's detailed route was running. A session ends
-every run in it, so the build stops there unless it lasts. Its later stages
+The final stage's first round began at 18:35 UTC. A session ends every run
+in it, so the build stops there unless the session lasts. Its later stages
 resume from the last finished stage in the same build folder (and the final
 stage after its last finished round, flow/eco_state.tcl) when ``make
 signoff`` is run again in that clone.

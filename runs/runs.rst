@@ -108,6 +108,7 @@ rebuild 2, round 5     39a54af   routed ECO    +0.075     0.000      +0.056  -- 
 eco 1c (stand-in)      4fe09f8   routed ECO    -0.024     -0.047     +0.007  --        0      --              eco1.rst
 release 1.1            f49ea81   ECO 1         +0.0746    0          +0.056  --        0      930,733         eco1.rst
 clean 2, grt           2547756   global route  +0.004     0          +0.065  0         --     --              clean_2.rst
+clean 2, route         2547756   detail route  --         --         --      --        0      --              clean_2.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count

@@ -47,8 +47,8 @@ checks and hand-off views, and `signoff run signoff/cpmd_eco1.toml`.
 One such run (clean 2) began at 15:58 UTC on 28 December 2026 in a fresh
 clone of that commit. Its placement equals rebuild 2's, but from the clock
 tree on it reaches another layout (global route setup +0.004 ns against
-+0.060 ns), and it had reached detailed routing when this was written
-(runs/clean_2.rst).
++0.060 ns). Its route stage ended with 0 violations, and it had reached the
+final stage's first round when this was written (runs/clean_2.rst).
 
 Release 1.0 (commit a92b458) is the frozen design without ECO 1. One run
 of what was then `make signoff` (now `make base-signoff`) from a clean
