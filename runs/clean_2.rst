@@ -59,11 +59,39 @@ antenna rounds of 1,094, 465 and 434 s left 3, 1 and 1 (rebuild 2: two
 rounds, 4 and then 0). The net left over goes to the final stage, whose
 rounds repair antennas again.
 
+Final stage, first round
+------------------------
+
+The stage's extraction of the routed database read setup -0.171 ns (TNS
+-1.492 ns) and hold +0.064 ns, with 266 slew pins and one antenna net. The
+first round took 27 balancing buffers out of the clock tree, repaired slew
+and timing on estimated parasitics (setup +0.164 ns, hold +0.016 ns, 24
+slew pins), dropped every wire and routed the whole block again: detailed
+route 2,577 s, 0 violations. Its first antenna pass found 291 nets over the
+ratio, and ``repair_antennas`` inserted 473 diodes and then stopped the
+tool while it routed the 291 nets again::
+
+    [INFO GRT-0015] Inserted 473 diodes.
+    [INFO GRT-0009] rerouting 291 nets.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_trunk_1_1_2_net
+    [ERROR GRT-0183] Net u_survivor/net61087: heap underflow during 3D maze routing.
+    Error: final_report.tcl, 5 GRT-0183
+
+GRT-0183 is an internal error of the global router. Release 1.0's and
+rebuild 2's first rounds ran the same pass on their own layouts without it.
+The stage failed after 56 minutes, so ``make -k`` made none of the ECO's
+targets, and the sign-off run that followed read::
+
+    SIGNOFF FAIL cpmd_eco1 (not signed off): 5 passed; failed: gatesim, equiv, rtl, ...
+
+(every group that reads the layout failed on the missing database;
+design, size, bench, coverage and mutants passed). ``make signoff`` exited
+with status 2 at 19:37 UTC after 219 minutes. Clean 2 therefore does not
+sign off release 1.1.
+
 Status
 ------
 
-The final stage's first round began at 18:35 UTC. A session ends every run
-in it, so the build stops there unless the session lasts. Its later stages
-resume from the last finished stage in the same build folder (and the final
-stage after its last finished round, flow/eco_state.tcl) when ``make
-signoff`` is run again in that clone.
+``make signoff`` was started again in the same clone at 19:41 UTC, to see
+whether the failure repeats. The final stage removed its unfinished log and
+began the first round again from the route stage's database.

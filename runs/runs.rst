@@ -109,6 +109,7 @@ eco 1c (stand-in)      4fe09f8   routed ECO    -0.024     -0.047     +0.007  -- 
 release 1.1            f49ea81   ECO 1         +0.0746    0          +0.056  --        0      930,733         eco1.rst
 clean 2, grt           2547756   global route  +0.004     0          +0.065  0         --     --              clean_2.rst
 clean 2, route         2547756   detail route  --         --         --      --        0      --              clean_2.rst
+clean 2, round 1       2547756   routed ECO    failed     --         --      --        0      --              clean_2.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count

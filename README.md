@@ -45,10 +45,14 @@ The record is runs/eco1.rst, section Release 1.1. Since commit 2547756,
 `make signoff` takes this whole path in one run: the base, ECO 1, its own
 checks and hand-off views, and `signoff run signoff/cpmd_eco1.toml`.
 One such run (clean 2) began at 15:58 UTC on 28 December 2026 in a fresh
-clone of that commit. Its placement equals rebuild 2's, but from the clock
-tree on it reaches another layout (global route setup +0.004 ns against
-+0.060 ns). Its route stage ended with 0 violations, and it had reached the
-final stage's first round when this was written (runs/clean_2.rst).
+clone of that commit, and it failed. Its placement equals rebuild 2's, but
+from the clock tree on it reached another layout (global route setup +0.004
+ns against +0.060 ns), and its route stage ended with 0 violations. In the
+final stage's first round, the global router stopped with an internal error
+(GRT-0183, heap underflow) while it routed 291 nets again after antenna
+repair. The ECO was therefore not built, and the sign-off run read `SIGNOFF
+FAIL` (runs/clean_2.rst). It was started again at
+19:41 UTC to see whether the failure repeats.
 
 Release 1.0 (commit a92b458) is the frozen design without ECO 1. One run
 of what was then `make signoff` (now `make base-signoff`) from a clean
@@ -111,7 +115,9 @@ back (`make eco1-check-views`: 12 of 12 checks).
 Open:
 
 - No run of `make signoff` from a clean checkout has built and judged
-  release 1.1 (above).
+  release 1.1. Clean 2, the one run so far, failed in the final stage's
+  first round on a global router error (GRT-0183) in the antenna repair of
+  flow/eco.tcl, which the frozen flow has no way round (above).
 - The route stage does not repeat run to run at its pinned thread count.
   Rebuild 2's global route read setup +0.060 ns where release 1.0's read
   +0.105 ns, and its final stage needed five rounds to reach +0.075 ns. A
