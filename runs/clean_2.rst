@@ -94,4 +94,14 @@ Status
 
 ``make signoff`` was started again in the same clone at 19:41 UTC, to see
 whether the failure repeats. The final stage removed its unfinished log and
-began the first round again from the route stage's database.
+began the first round again from the route stage's database. The round
+repeated every figure of the first attempt (191 cells changed, 560 nets,
+guides of 174,770 um, 0 violations after a detailed route of 2,160 s, 291
+antenna nets, 473 diodes) and stopped with the same error on the same net,
+``u_survivor/net61087``, at 20:33 UTC. The failure is therefore fixed by
+the route stage's database, not by chance in the round.
+
+Clean 2 is the next work. The frozen flow has no way round the error. A
+way round needs a change to flow/eco.tcl, for example another form of the
+antenna pass in the rounds, and then a new build of the base, since that
+script makes the base's final database.

@@ -110,6 +110,7 @@ release 1.1            f49ea81   ECO 1         +0.0746    0          +0.056  -- 
 clean 2, grt           2547756   global route  +0.004     0          +0.065  0         --     --              clean_2.rst
 clean 2, route         2547756   detail route  --         --         --      --        0      --              clean_2.rst
 clean 2, round 1       2547756   routed ECO    failed     --         --      --        0      --              clean_2.rst
+clean 2b, round 1      2547756   routed ECO    failed     --         --      --        0      --              clean_2.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count
@@ -170,4 +171,6 @@ are sign-off's (SIGNOFF PASS; area: cell_area_um2).
 Clean 2 is ``make signoff`` in a fresh clone of 2547756 with an empty build
 folder, begun at 15:58 UTC on 28 December 2026, which builds the base and
 then ECO 1 and judges release 1.1 in one run (runs/clean_2.rst); its global
-route figures are the flow's own, as rebuild 2's.
+route figures are the flow's own, as rebuild 2's. Its first round and the
+round again (clean 2b) stopped on the same global router error after a
+detailed route with 0 violations.

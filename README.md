@@ -51,8 +51,8 @@ ns against +0.060 ns), and its route stage ended with 0 violations. In the
 final stage's first round, the global router stopped with an internal error
 (GRT-0183, heap underflow) while it routed 291 nets again after antenna
 repair. The ECO was therefore not built, and the sign-off run read `SIGNOFF
-FAIL` (runs/clean_2.rst). It was started again at
-19:41 UTC to see whether the failure repeats.
+FAIL` (runs/clean_2.rst). Started again in the same clone, the round
+repeated every figure and stopped with the same error on the same net.
 
 Release 1.0 (commit a92b458) is the frozen design without ECO 1. One run
 of what was then `make signoff` (now `make base-signoff`) from a clean
@@ -117,10 +117,13 @@ Open:
 - No run of `make signoff` from a clean checkout has built and judged
   release 1.1. Clean 2, the one run so far, failed in the final stage's
   first round on a global router error (GRT-0183) in the antenna repair of
-  flow/eco.tcl, which the frozen flow has no way round (above).
-- The route stage does not repeat run to run at its pinned thread count.
-  Rebuild 2's global route read setup +0.060 ns where release 1.0's read
-  +0.105 ns, and its final stage needed five rounds to reach +0.075 ns. A
+  flow/eco.tcl, and failed the same way when run again. The frozen flow has
+  no way round it (above).
+- The flow does not repeat run to run at its pinned thread counts. Clean
+  2's results equal rebuild 2's through placement and differ from the
+  clock-tree stage on. Rebuild 2's global route read setup +0.060 ns where
+  release 1.0's read +0.105 ns and clean 2's +0.004 ns, and rebuild 2's
+  final stage needed five rounds to reach +0.075 ns. A
   new build may reach another layout, and whether it closes is not known
   until its rounds have run. ECO 1's split buffer (`ECO1_SPLIT_PINS` in
   eco/eco1/layout.mk) names two load pins of rebuild 2's layout. On another
