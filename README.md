@@ -123,9 +123,9 @@ Open:
   2's results equal rebuild 2's through placement and differ from the
   clock-tree stage on. Rebuild 2's global route read setup +0.060 ns where
   release 1.0's read +0.105 ns and clean 2's +0.004 ns, and rebuild 2's
-  final stage needed five rounds to reach +0.075 ns. A
-  new build may reach another layout, and whether it closes is not known
-  until its rounds have run. ECO 1's split buffer (`ECO1_SPLIT_PINS` in
+  final stage needed five rounds to reach +0.075 ns. A new build may reach
+  another layout, and whether it closes is not known until its rounds have
+  run. ECO 1's split buffer (`ECO1_SPLIT_PINS` in
   eco/eco1/layout.mk) names two load pins of rebuild 2's layout. On another
   layout, those pins may be missing or on different nets, and the ECO then
   stops with error FLW 981 or 982, or another net may be over the slew
