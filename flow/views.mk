@@ -50,7 +50,7 @@ views: $(VIEW_FILES)
 VIEWS_AFTER = gds
 $(VIEW_FILES): | $(VIEWS_AFTER)
 
-# GDS as signed off
+# GDS of the final database
 $(VIEWS_DIR)/$(VIEWS_TOP).gds: $(RESULTS_DIR)/6_final.gds
 	$(call view_command,cp $< $@)
 

@@ -101,7 +101,15 @@ antenna nets, 473 diodes) and stopped with the same error on the same net,
 ``u_survivor/net61087``, at 20:33 UTC. The failure is therefore fixed by
 the route stage's database, not by chance in the round.
 
-Clean 2 is the next work. The frozen flow has no way round the error. A
+In the round's checkpoint database, saved before the antenna pass,
+``u_survivor/net61087`` is a plain signal net with no non-default rule,
+from a ``buf_12`` repeater (``u_survivor/wire61088``) to a ``buf_8``
+(``u_survivor/wire61087``). The warning just before the error takes the
+non-default rule off the clock trunk net ``clock_trunk_1_1_2_net`` for the
+reroute. The cause inside the router was not found.
+
+The miss stands in signoff/pending as row ``make-signoff``, and release 1.1
+is not signed off. The frozen flow has no way round the error. A
 way round needs a change to flow/eco.tcl, for example another form of the
 antenna pass in the rounds, and then a new build of the base, since that
 script makes the base's final database.

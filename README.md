@@ -11,25 +11,27 @@ records. An APB slave on a 25 MHz clock gives control and readout.
 
 ![routed layout](doc/images/cpmd_routed.png)
 
-The picture is release 1.1, the signed-off block (met2 to met4 wires of
+The picture is release 1.1, the delivered block (met2 to met4 wires of
 the top level, drawn by flow/layout_picture.py): SRAMs in two rows along
 the north edge, the channel between them, and the south band laid out by
 units (correlators at the sides, lanes round the ACS in the middle, APB at
 the south-west corner).
 
-**Release 1.1 is the delivered design and reads SIGNOFF PASS.** It is the
-RTL frozen at commit cecbb38 with ECO 1, which mends how register accesses
-meet a reset of the other clock domain. The frozen RTL, SDC and flow stay as
-they are, so make still builds the base database first. ECO 1's changes to
-the RTL, testbench and SDC are patches in eco/eco1 that make applies to
-copies under build/eco1. eco/eco1/eco.tcl then changes the base's final
-database: it ties the reset and set pins of 49 flops high with `conb_1`
-cells, splits one reset net with a buffer at its loads, and routes the
-changed nets. The held crossing data and both reset flags lose their reset,
-and `presetn` gets a 6.4 ns bound to the core's flag.
+Release 1.1 is the RTL frozen at commit cecbb38 with ECO 1, which mends
+how register accesses meet a reset of the other clock domain. The frozen
+RTL, SDC and flow stay as they are, so make still builds the base database
+first. ECO 1's changes to the RTL, testbench and SDC are patches in eco/eco1
+that make applies to copies under build/eco1. eco/eco1/eco.tcl then changes
+the base's final database: it ties the reset and set pins of 49 flops high
+with `conb_1` cells, splits one reset net with a buffer at its loads, and
+routes the changed nets. The held crossing data and both reset flags lose
+their reset, and `presetn` gets a 6.4 ns bound to the core's flag.
 
-No single run of `make signoff` from a clean checkout has built and judged
-release 1.1. Its verdict rests on three runs, all from committed files:
+**Release 1.1 is the delivered design, and it is not signed off.** Its one
+run of `make signoff` from a clean checkout failed with global router error
+GRT-0183 in the base's final stage, before ECO 1, and that miss stands in
+signoff/pending. The SIGNOFF PASS quoted in this README is that of the
+database built by three separate runs, all from committed files:
 
 1. Rebuild 2, the flow of commit 39a54af (whose stage inputs are release
    1.0's) from an empty build folder. Its final stage was stopped in its
@@ -43,16 +45,8 @@ release 1.1. Its verdict rests on three runs, all from committed files:
 
 The record is runs/eco1.rst, section Release 1.1. Since commit 2547756,
 `make signoff` takes this whole path in one run: the base, ECO 1, its own
-checks and hand-off views, and `signoff run signoff/cpmd_eco1.toml`.
-One such run (clean 2) began at 15:58 UTC on 28 December 2026 in a fresh
-clone of that commit, and it failed. Its placement equals rebuild 2's, but
-from the clock tree on it reached another layout (global route setup +0.004
-ns against +0.060 ns), and its route stage ended with 0 violations. In the
-final stage's first round, the global router stopped with an internal error
-(GRT-0183, heap underflow) while it routed 291 nets again after antenna
-repair. The ECO was therefore not built, and the sign-off run read `SIGNOFF
-FAIL` (runs/clean_2.rst). Started again in the same clone, the round
-repeated every figure and stopped with the same error on the same net.
+checks and hand-off views, and `signoff run signoff/cpmd_eco1.toml`. The
+run of that commit from a fresh clone is recorded in runs/clean_2.rst.
 
 Release 1.0 (commit a92b458) is the frozen design without ECO 1. One run
 of what was then `make signoff` (now `make base-signoff`) from a clean
@@ -107,18 +101,19 @@ corner, slew, capacitance and fanout at every corner, antennas, the supply
 feed at the strap ends with its IR check, the final stage's routed ECO
 rounds, which resume after the last finished round, ECO 1 as a scripted
 stage on the final database, the reset crossings (bench test
-`reset_crossings`), every sign-off group of signoff/cpmd_eco1.toml
-(SIGNOFF PASS, also with `--release`, signoff/pending empty), every own
-check, and the hand-off views written from the release database and read
-back (`make eco1-check-views`: 12 of 12 checks).
+`reset_crossings`), every sign-off group of signoff/cpmd_eco1.toml on the
+database of the three runs above (SIGNOFF PASS, also with `--release`),
+every own check, and the hand-off views written from the release database
+and read back (`make eco1-check-views`: 12 of 12 checks).
 
 Open:
 
-- No run of `make signoff` from a clean checkout has built and judged
-  release 1.1. Clean 2, the one run so far, failed in the final stage's
-  first round on a global router error (GRT-0183) in the antenna repair of
-  flow/eco.tcl, and failed the same way when run again. The frozen flow has
-  no way round it (above).
+- Release 1.1 is not signed off (signoff/pending, row `make-signoff`).
+  `make signoff` at commit 2547756 stops in the base's final stage, first
+  round, when `repair_antennas` in flow/eco.tcl reroutes 291 nets and the
+  global router fails with GRT-0183 on `u_survivor/net61087`. It fails the
+  same way from the same route-stage database. The frozen flow has no way
+  round it, so a fix needs a change to flow/eco.tcl and a new base build.
 - The flow does not repeat run to run at its pinned thread counts. Clean
   2's results equal rebuild 2's through placement and differ from the
   clock-tree stage on. Rebuild 2's global route read setup +0.060 ns where
