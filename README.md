@@ -144,9 +144,8 @@ ECO 1 RTL (signoff/cpmd_eco1.toml), runs that bench at 64 lanes and the
 four-state simulation after reset on it, takes the flow through placement,
 checks the placed floorplan and scan targets (flow/check_floorplan.py), and
 runs `signoff --early` on the placed database. A run from a fresh clone with
-an empty HOME passed in 1,968 s (33 minutes) at commit 1de253a, beside the
-clean 2 build; at commit ce5cf45, which records release 1.0, it took 1,705
-s with no other run on the machine.
+an empty HOME passed in 1,728 s (29 minutes) at commit 835eaa6, with no
+other run on the machine.
 
 | command | what it does |
 |---|---|
