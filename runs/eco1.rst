@@ -251,3 +251,65 @@ Correction to the Layout section above: synthesis of the patched RTL is
 not equal to release 1.0's apart from the 49 flops. Its mapping differs
 (105,210 cells against 105,342); sign-off's equiv and rtl checks judge the
 ECO's final netlist against it and the RTL, and pass.
+
+ECO 1 on other layouts
+----------------------
+
+Two runs of ``make signoff`` from clean checkouts of commit aeaa2fc, on
+other machines, built the base and stopped in ECO 1. Their output read
+``ECO1 routing: 400 violations after the antenna repair's route``,
+``ECO1 FAIL 400 routing violations`` and ``[ERROR FLW-0979]``; the ECO's
+database was then missing, and the sign-off run read ``SIGNOFF FAIL
+cpmd_eco1 (not signed off): 7 passed``. Their layouts, reports and the
+types of the violations were not available here. The script then routed
+only the repaired nets after a repair, and read the count without routing
+the nets in violation again.
+
+eco/eco1/eco.tcl now does before each antenna repair's route what it does
+before the first: the clock trunk and tap nets (the nets of a non-default
+rule) lose their wires and go back on their kept guides (a rule net that
+the repair gave a diode keeps the repair's guides), and after the route the
+nets in violation are routed again, twice at most.
+
+Rebuild 3 is the base flow of commit aeaa2fc from an empty build folder on
+this machine (8 threads, 12 for detailed routing), taken to the route stage
+and stopped there, since its final stage could not end within the session.
+Its stage hashes equal rebuild 2's through detailed placement; the
+clock-tree stage's differs again (``ccdc8563131b107f502c``). Global route:
+setup +0.107 ns slow, hold +0.065 ns fast, no gcell over capacity after the
+antenna diodes. Route stage: 4,268 s, 0 violations, antenna rounds leaving
+8, 3 and 0 nets.
+
+Stand-in S is the route stage's database with nets renamed as the final
+stage does (no final-stage rounds: 261 pins over the slew limit at the slow
+corner, setup -0.009 ns). On it, 8 threads each, several runs side by side:
+
+==============  ======================  =========================================  ==========================
+run             script, split pins      routing and antennas                       result
+==============  ======================  =========================================  ==========================
+eco 1d          aeaa2fc, as committed   0 violations; no antenna net               PASS, 841 s; setup -0.012
+eco 1e          aeaa2fc, a data net     0 violations; 1 antenna net, 0 after its   PASS, 1,238 s; setup +0.015
+                (test setting)          route
+eco 1f          this commit, as         0 violations; no antenna net               PASS, 773 s; setup -0.012
+                committed
+eco 1g          this commit, the data   0 violations; 1 antenna net, 0 after its   PASS, 1,370 s; setup +0.016
+                net of eco 1e           route (380 rule nets on kept guides)
+==============  ======================  =========================================  ==========================
+
+On rebuild 3's layout the committed split pins are on one net
+(``net59930``) and the split buffer lands where it did in release 1.1
+(300.38, 1204.96 um). The test setting names two loads of
+``u_trellis/candidates[31]``, whose split left its input net over an
+antenna ratio, so that the repair's route runs. Neither script left a
+violation there, so the failure of the two outside runs was not repeated
+here, and whether the change mends it is not shown. Every run hit DRT-1231
+on ``u_survivor/fetch_select[1]`` (an untouched reset pin) once and routed
+that net again.
+
+Two attempts that did not stand: a stand-in with the diodes of 400 signal
+nets deleted (85 nets over a ratio) crashed the detailed router in both
+scripts (``checkConnectivity break``), since their wires were left ending
+at nothing; and a form of the script that read the nets to split from the
+base's own timing split 55 nets of S and took setup from -0.009 to -2.927
+ns, and one that took the fillers out before the first route left 119
+fillers of 306,379 when no antenna repair followed. Neither was kept.

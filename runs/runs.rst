@@ -111,6 +111,12 @@ clean 2, grt           2547756   global route  +0.004     0          +0.065  0  
 clean 2, route         2547756   detail route  --         --         --      --        0      --              clean_2.rst
 clean 2, round 1       2547756   routed ECO    failed     --         --      --        0      --              clean_2.rst
 clean 2b, round 1      2547756   routed ECO    failed     --         --      --        0      --              clean_2.rst
+rebuild 3, grt         aeaa2fc   global route  +0.107     0          +0.065  0         --     --              eco1.rst
+rebuild 3, route       aeaa2fc   detail route  --         --         --      --        0      --              eco1.rst
+eco 1d (stand-in)      aeaa2fc   ECO 1         -0.012     -0.012     +0.069  --        0      --              eco1.rst
+eco 1e (stand-in)      aeaa2fc   ECO 1         +0.015     0          +0.074  --        0      --              eco1.rst
+eco 1f (stand-in)      see rec.  ECO 1         -0.012     -0.012     +0.069  --        0      --              eco1.rst
+eco 1g (stand-in)      see rec.  ECO 1         +0.016     0          +0.074  --        0      --              eco1.rst
 =====================  ========  ============  =========  =========  ======  ========  =====  ==============  ====================
 
 Route 6 was stopped with its session: its DRC figure is the router's count

@@ -280,7 +280,7 @@ foreach net [$block getNets] {
       [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested] \
       [$guide isJumper] [$guide isConnectedToTerm]]
   }
-  dict set kept_guides [$net getName] $saved
+  dict set kept_guides [$net getName] [list [llength [$net getITerms]] $saved]
 }
 
 # Tie each reset pin high
@@ -558,67 +558,59 @@ eco1_note "routing: [dict size $changed_nets] changed nets ($dropped had wires) 
 
 # Route the changed nets
 global_route -end_incremental -allow_congestion
-set restored 0
-dict for {name saved} $kept_guides {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL" || [dict exists $changed_nets $name]} {
-    continue
+
+# Put the nets of a non-default rule back on their kept guides, without
+# wires
+# This is done before every detailed route of the script, the antenna
+# repair's too: a rule net whose wires the router wrote in this script is
+# read back from the database by the next route as any other, with the
+# violations that no iteration clears (see above). A rule net that the
+# antenna repair gave a diode keeps the guides of the repair's reroute.
+# A changed net is never a rule net (the split refuses one).
+proc eco1_rule_nets_again {} {
+  set restored 0
+  set rerouted 0
+  dict for {name kept} $::kept_guides {
+    lassign $kept pins saved
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getITerms]] != $pins} {
+      incr rerouted
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $saved {
+      lassign $entry layer via corners congested jumper to_term
+      set rect [odb::Rect]
+      $rect init {*}$corners
+      set guide [odb::dbGuide_create $net $layer $via $rect $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+    incr restored
   }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach entry $saved {
-    lassign $entry layer via corners congested jumper to_term
-    set rect [odb::Rect]
-    $rect init {*}$corners
-    set guide [odb::dbGuide_create $net $layer $via $rect $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $to_term
-  }
-  incr restored
+  return [list $restored $rerouted]
 }
+lassign [eco1_rule_nets_again] restored rerouted
 eco1_note "routing: $restored nets of a non-default rule on their kept guides"
 eco1_step "global route"
 
 # Detailed route
-# A pin left without an access point (DRT-1231) loses its net's wires and
-# the route starts again, three times at most, as in the routed ECO.
 set drc_file $out/6_eco1_drc.rpt
 set route_args [list -output_drc $drc_file -droute_end_iter $::env(CPMD_ECO_ROUTE_ITERATIONS) \
   -drc_report_iter_step 5 -or_seed 1 -verbose 1]
+set pins_seen 0
 
 proc eco1_route {} {
   file delete $::drc_file
   detailed_route {*}$::route_args
 }
 
-set tries 0
-set seen 0
-while {[catch {eco1_route} message]} {
-  incr tries
-  set pins {}
-  if {[file exists $::env(ECO1_LOG)]} {
-    set stream [open $::env(ECO1_LOG)]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-  }
-  set pins [lrange $pins $seen end]
-  set seen [expr {$seen + [llength $pins]}]
-  if {$tries > 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    eco1_note "routing: $pin had no access point, [$net getName] routed again"
-  }
-}
-
-# Route the nets left in violation again, twice at most
+# The violations of the last route, and the nets that they name
 proc eco1_markers {path} {
   set names [dict create]
   set markers 0
@@ -637,25 +629,59 @@ proc eco1_markers {path} {
   }
   return [list $markers [dict keys $names]]
 }
-for {set pass 0} {1} {incr pass} {
-  lassign [eco1_markers $drc_file] markers names
-  eco1_note "routing: $markers violations after detailed route pass [expr {$pass + 1}]"
-  if {$markers == 0 || $pass == 2} {
-    break
-  }
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+
+# One detailed route to the end, and the count of violations left
+# A pin left without an access point (DRT-1231) loses its net's wires and
+# the route starts again, three times at most, as in the routed ECO. The
+# nets left in violation then lose their wires and are routed again, twice
+# at most. Each route is told which nets to route by their missing wires.
+proc eco1_route_clean {label} {
+  set tries 0
+  while {[catch {eco1_route} message]} {
+    incr tries
+    set pins {}
+    if {[file exists $::env(ECO1_LOG)]} {
+      set stream [open $::env(ECO1_LOG)]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+    }
+    set pins [lrange $pins $::pins_seen end]
+    set ::pins_seen [expr {$::pins_seen + [llength $pins]}]
+    if {$tries > 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      eco1_note "routing: $pin had no access point, [$net getName] routed again"
     }
   }
-  eco1_route
+  for {set pass 0} {1} {incr pass} {
+    lassign [eco1_markers $::drc_file] markers names
+    eco1_note "routing: $markers violations after $label, pass [expr {$pass + 1}]"
+    if {$markers == 0 || $pass == 2} {
+      return $markers
+    }
+    foreach name $names {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    eco1_route
+  }
 }
+set markers [eco1_route_clean "detailed route"]
 eco1_step "detailed route"
 
 # Repair antennas as the routed ECO does
 # The diodes need free sites, so the fillers all come out once a net breaks
-# a rule, and the fill goes back whole.
+# a rule, and the fill goes back whole. The nets of a non-default rule are
+# routed again on their kept guides with the repaired nets.
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
   remove_fillers
@@ -667,13 +693,12 @@ for {set pass 1} {$pass <= $::env(CPMD_ECO_ANTENNAS)} {incr pass} {
   if {$left == 0 || ![repair_antennas -allow_congestion]} {
     break
   }
-  eco1_route
-  lassign [eco1_markers $drc_file] markers names
-  eco1_note "routing: $markers violations after the antenna repair's route"
+  lassign [eco1_rule_nets_again] restored rerouted
+  eco1_note "routing: $restored nets of a non-default rule on their kept guides, $rerouted on the repair's"
+  set markers [eco1_route_clean "the antenna repair's route $pass"]
 }
 check_antennas -report_file $out/6_eco1_antennas.log
 set antennas [ant::antenna_violation_count]
-lassign [eco1_markers $drc_file] markers names
 eco1_step "antenna repair"
 
 # Put the fill back and connect the supplies

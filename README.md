@@ -24,12 +24,18 @@ first. ECO 1's changes to the RTL, testbench and SDC are patches in eco/eco1
 that make applies to copies under build/eco1. eco/eco1/eco.tcl then changes
 the base's final database: it ties the reset and set pins of 49 flops high
 with `conb_1` cells, splits one reset net with a buffer at its loads, and
-routes the changed nets. The held crossing data and both reset flags lose
-their reset, and `presetn` gets a 6.4 ns bound to the core's flag.
+routes the changed nets, with the clock trunk and tap nets routed again on
+their kept guides before each detailed route, the antenna repair's too. The
+held crossing data and both reset flags lose their reset, and `presetn`
+gets a 6.4 ns bound to the core's flag. Release 1.1's database was made by
+the script of commit f49ea81, which met no antenna violation on it and
+differs from the current one only in the routes after the antenna repair.
 
-**Release 1.1 is the delivered design, and it is not signed off.** Its one
-run of `make signoff` from a clean checkout failed with global router error
-GRT-0183 in the base's final stage, before ECO 1, and that miss stands in
+**Release 1.1 is the delivered design, and it is not signed off.** No run
+of `make signoff` from a clean checkout has passed: one (commit 2547756)
+failed with global router error GRT-0183 in the base's final stage, before
+ECO 1, and two of commit aeaa2fc on other machines failed in ECO 1 with 400
+routing violations after its antenna repair's route. These misses stand in
 signoff/pending. The SIGNOFF PASS quoted in this README is that of the
 database built by three separate runs, all from committed files:
 
@@ -114,18 +120,26 @@ Open:
   global router fails with GRT-0183 on `u_survivor/net61087`. It fails the
   same way from the same route-stage database. The frozen flow has no way
   round it, so a fix needs a change to flow/eco.tcl and a new base build.
+  Two runs at commit aeaa2fc on other machines stopped in ECO 1 with 400
+  routing violations after the antenna repair's route. The ECO now routes
+  the clock trunk and tap nets again before that route and the nets in
+  violation after it; on stand-ins from rebuild 3's route stage both the
+  old and the new script routed clean through an antenna repair, so that
+  failure was not repeated here and the change is not shown to mend it
+  (runs/eco1.rst, section ECO 1 on other layouts). No `make signoff` run
+  of the current commit has been made.
 - The flow does not repeat run to run at its pinned thread counts. Clean
-  2's results equal rebuild 2's through placement and differ from the
-  clock-tree stage on. Rebuild 2's global route read setup +0.060 ns where
-  release 1.0's read +0.105 ns and clean 2's +0.004 ns, and rebuild 2's
-  final stage needed five rounds to reach +0.075 ns. A new build may reach
-  another layout, and whether it closes is not known until its rounds have
-  run. ECO 1's split buffer (`ECO1_SPLIT_PINS` in
-  eco/eco1/layout.mk) names two load pins of rebuild 2's layout. On another
-  layout, those pins may be missing or on different nets, and the ECO then
-  stops with error FLW 981 or 982, or another net may be over the slew
-  limit. The setting must then be read again from that layout's electrical
-  group.
+  2's and rebuild 3's results equal rebuild 2's through placement and
+  differ from the clock-tree stage on. Global route read setup +0.060 ns
+  on rebuild 2, +0.105 ns on release 1.0, +0.004 ns on clean 2 and +0.107
+  ns on rebuild 3, and rebuild 2's final stage needed five rounds to reach
+  +0.075 ns. A new build may reach another layout, and whether it closes
+  is not known until its rounds have run. ECO 1's split buffer
+  (`ECO1_SPLIT_PINS` in eco/eco1/layout.mk) names two load pins of rebuild
+  2's layout; on rebuild 3's route-stage database they are on one net and
+  the buffer lands where it did in release 1.1, but on another final
+  database another net may be over the slew limit, and the setting must
+  then be read again from that layout's electrical group.
 - Design review RC2 (a stopped `core_clk` at the release of `core_rst_n`)
   is met by a rule in the interface description, not by logic. The minimum
   delay of the `presetn` clear path is not reported.
@@ -169,7 +183,7 @@ other run on the machine.
 | `make eco1-rtl`, `make eco1-constraints` | copies of the RTL, testbench and SDC under build/eco1 with the ECO 1 patches applied |
 | `make eco1-bench`, `make eco1-bench-lanes64`, `make eco1-reset-x` | `bench`, `bench-lanes64` and `reset-x` on the ECO 1 copies |
 | `make eco1-synth` | synthesis of the ECO 1 RTL (sign-off's netlist for equivalence) |
-| `make eco1-gds` | the base GDS, then eco/eco1/eco.tcl on its final database: tie cells, the split buffer, routing, extraction, timing report, GDS (release 1.1) |
+| `make eco1-gds` | the base GDS, then eco/eco1/eco.tcl on its final database: tie cells, the split buffer, routing, antenna repair, extraction, timing report, GDS (release 1.1) |
 | `make eco1-signoff` | what `make signoff` runs: synthesis of the ECO 1 RTL, the own checks on the ECO 1 database (the hand-off views among them), then `signoff run signoff/cpmd_eco1.toml` |
 
 Builds go to build/, which is best made a link to a scratch folder. Nothing
